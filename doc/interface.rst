@@ -61,7 +61,7 @@ is N = 3,240.
 The source may offer a beat in every cycle. ``s_axis_tready`` is a register. It
 is low in reset, while the engine is disabled between transforms, and while the
 samples held in the engine (accepted but not yet taken by the sink) reach
-2·N\ :sub:`max` + 64, where N\ :sub:`max` is the largest N accepted since the
+2·N\ :sub:`max` + 160, where N\ :sub:`max` is the largest N accepted since the
 engine last held no sample. When the source offers a beat every two cycles and
 the sink is always ready, ``s_axis_tready`` is never low for more than 8 cycles
 in a row.
@@ -90,8 +90,8 @@ the input by x[n] = y[n]·2\ :sup:`E` in the units of the input samples.
 ``m_axis_tready``, and data stays unchanged while a beat waits.
 
 While the sink is always ready, the beats of one transform leave every two
-cycles, and the engine adds no more than 8 idle cycles between transforms that
-arrive back to back.
+cycles. Between transforms the output can idle while a transform is held behind
+a larger one (see the specification's latency section).
 
 Latency
 -------

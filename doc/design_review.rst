@@ -1,0 +1,172 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through it:
+area and pin counts against the floorplan, timing budgets across boundaries and
+corners, the clock and power plans, and the design's own hazards. Each fault
+below was shown with a failing case. The table keeps the result, the fix, and
+the test or run that covers it. The state column says what the project has run.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 22 7
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+     - State
+   * - 1
+     - A shorter frame behind a longer one reaches a stage's output while the
+       longer one still drains, since a stage delays a frame by (r − 1)·P.
+       1,800 then 1,200 idles the pipe 600 slots a pair, and 3,240 then 12
+       needs 3,228 slots.
+     - high
+     - Every stage holds the new frame behind the old one in its own delay line
+       (effective delay, see the specification's stage section).
+     - Cycle model cases; bench run ``review`` with 1,800/1,200, 3,240/12,
+       3,240 then 270 x 12, descending and random order, asserting at most 8
+       cycles of ``s_axis_tready`` low at a frame boundary.
+     - see runs/
+   * - 2
+     - Accepting on ring space alone lets one 3,240 frame be followed by 682
+       waiting frames, and after 10,000 cycles of back-pressure the ring stays
+       full and every later frame misses its latency.
+     - high
+     - The descriptor is a slot in the ring, so waiting frames need no queue.
+       Input is accepted while the samples held in the engine stay below
+       2·N\ :sub:`max` + 64, which bounds the backlog after back-pressure.
+     - Cycle model back-pressure cases; bench run ``backpressure`` (10,000 and
+       20,000 cycles, latency of every later transform).
+     - see runs/
+   * - 3
+     - Disabling only lowers ``s_axis_tready``; stored frames keep reading the
+       table and twiddles for about 20 µs, so a load corrupts them, and a pair
+       write overwrites its partner.
+     - high
+     - Table and twiddle writes complete with an error unless the load
+       permission holds (engine stopped, drained, out of reset). The even pair
+       is held and written with the odd one.
+     - Bench run ``apb``: disable with a full engine then load; pair rewrite
+       keeping the neighbour; ``presetn`` alone in mid-traffic.
+     - see runs/
+   * - 4
+     - The bound 4N + 72 cannot hold for a short transform behind a long one or
+       after back-pressure. 3,240 then 1,080s gives about 13,028 cycles against
+       4,392.
+     - high
+     - 4N + 72 applies from an empty engine and in runs of one size from empty.
+       The specification also states 4·N\ :sub:`max` + 72 + L\ :sub:`mix`.
+     - Bench run ``workload`` (``latency_margin_cycles``) and the held-frame
+       runs checking the second bound.
+     - see runs/
+   * - 5
+     - The floorplan regions did not fit their macros: six middle macros in one
+       row need 142 µm against 115, and the total came to 301 µm against 282.
+     - high
+     - Middle macros in four two-high columns, the east holds only the four
+       delay-line macros, and the outline is derived again.
+     - Floorplan stage, ``signoff run --early`` and the floorplan check.
+     - see runs/
+   * - 6
+     - Truncating the phase to 12 bits gives 49.2 dB for 3,240 and 2,916, and
+       the 45° point is missing from the 512 pairs.
+     - medium
+     - The phase is rounded to the nearest step, and the 45° point is a
+       constant.
+     - Twiddle unit bench against the model; SQNR of every size in the size
+       table.
+     - see runs/
+   * - 7
+     - 1/N and 1/√N are never powers of two for these sizes, so an integer
+       exponent leaves up to 3 dB of gain variation.
+     - medium
+     - The output is the unitary inverse DFT: the table holds a 16-bit gain of
+       2\ :sup:`K`/√N, and K joins the exponent.
+     - Model against a double-precision unitary inverse DFT with no fitted gain.
+     - see runs/
+   * - 8
+     - ``sensor_alarm`` is random before ``presetn`` has acted and toggles with
+       chain data in scan shift; the sensor's ``EN`` and ``START`` come from
+       shifting flops.
+     - medium
+     - The alarm register is ANDed with the raw ``presetn`` and the inverse of
+       ``scan_mode``; ``scan_mode`` holds ``EN`` and ``START`` low.
+     - Bench run ``sensor``; the scan shift simulation.
+     - see runs/
+   * - 9
+     - Reset synchronizers with synchronous assertion let a port accept for two
+       or three cycles after its reset pin falls.
+     - medium
+     - Asynchronous assertion, synchronous release; ready outputs are also
+       gated by the synchronizer output.
+     - Bench runs ``reset_core`` and ``reset_apb``.
+     - see runs/
+   * - 10
+     - An outline from synthesized area alone ignores hold buffers on the 2,246
+       SRAM inputs and growth in routing, which gives 58 to 61%.
+     - medium
+     - The outline is derived from the first full pass's routed cell area.
+     - First full pass.
+     - open
+   * - 11
+     - The kit's fakeram models OR a write into the old word, and
+       fakeram7_128x64 ships no model.
+     - medium
+     - The project writes overwriting models for all three macros.
+     - Wrapper unit bench writing one address twice.
+     - see runs/
+
+Second review of the plan
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 22 7
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+     - State
+   * - 12
+     - A stage that resets its delay after an input gap shortens it while a
+       longer frame still drains: 3,240 then 3,072 leaves a 120-slot gap at
+       stage 7's input and the outputs overlap for 168 slots.
+     - high
+     - The effective delay counts the idle slots since the previous frame
+       instead of resetting when the input runs dry.
+     - Cycle model case with a gap; stage unit benches with gaps of 0 to 40
+       slots.
+     - see runs/
+   * - 13
+     - A shorter frame can have a larger block size at a late stage, so mixed
+       sizes exceed even 4·N\ :sub:`max` + 72 (3,240, 3,072, 3,240).
+     - high
+     - Stages 6 and 7 take fixed radices for the large sizes so their delays
+       grow with N. The small stages cannot all grow with N under the radix
+       limits, so the remaining excess is stated as L\ :sub:`mix`.
+     - Cycle model; bench held-frame runs.
+     - open
+   * - 14
+     - Clearing ENABLE in mid-frame blocks the rest of the frame, the engine
+       never empties and every load is refused for ever.
+     - high
+     - ENABLE takes effect at a transform boundary, and ``presetn`` leaves the
+       size table unchanged.
+     - Bench run ``apb`` (ENABLE cleared mid-frame) and ``reset_apb``.
+     - see runs/
+   * - 15
+     - A stale IDLE bit allows a table write after a new frame has started to
+       enter, and the frame is read with a different N.
+     - high
+     - Loads wait for a stop acknowledge from the core domain (seen ENABLE at
+       0, input held, engine empty) and for ENABLE to have been 0 for four
+       cycles.
+     - Bench run ``apb`` with ENABLE 0-1-0 followed by a table write.
+     - see runs/

@@ -1,0 +1,307 @@
+Dauntless-DFT specification
+===========================
+
+Dauntless-DFT is a streaming inverse DFT for the 53 transform-precoding sizes
+N = 12·2\ :sup:`a`·3\ :sup:`b`·5\ :sup:`c` up to 3,240 points. It takes one
+complex sample every two cycles of a 1.125 GHz clock from the MIMO detector on
+its west edge and returns the time-domain samples, in natural order and with a
+block exponent, to the demapper on its east edge. It is one flat block, named
+``dauntless``, in ASAP7, with 20 single-port SRAMs and a thermal and droop
+sensor macro. Software sets it up over APB3 on a 250 MHz clock. The ports, the
+registers and everything that can be seen at them are given in the interface
+document (``doc/interface.rst``). This document gives the function, the
+arithmetic, the timing, the clocks and the floorplan.
+
+The factorization follows the mixed-radix decimation-in-time decomposition and
+the single-path delay-feedback pipeline described in "Hardware Implementation of
+the DFT with Non-Power-of-Two Problem Size" (sections on the mixed-radix
+algorithm and on the streaming permutation).
+
+Data flow
+---------
+
+A transform enters the input ring in natural order. When it is complete, the
+sequencer reads it back in the digit-reversed order of its radix plan, one
+sample per slot of two cycles, normalizes it and applies the size's gain, and
+streams it through seven stages. Stage s multiplies each sample by its twiddle
+factor (stages 2 to 7), runs a radix-r\ :sub:`s` butterfly in a delay line and
+applies its scheduled shift. Stage 7 emits the samples in natural order, and the
+output stage rounds them to 16 bits and attaches the block exponent, the tag and
+``tlast``.
+
+====================  =======  ===========================================================
+Unit                  Clock    Contents
+====================  =======  ===========================================================
+Input unit and ring   clk      AXI4-Stream slave, size and length checks, peak detect, 7 x 256x128 ring
+Sequencer             clk      Frame scheduling, plan computation, digit-reversed read, gain and normalization
+Stages 1 to 3         clk      Flip-flop delay lines, radix 1 to 5 (stage 1 has no twiddle)
+Stages 4 to 7         clk      SRAM delay lines (2 x 128x64, 256x128, 256x128, 3 x 256x128) with twiddle units
+Twiddle units         clk      Phase accumulator, octant fold, 256x64 table, complex multiplier (stages 2 to 7)
+Output stage          clk      Rounding, exponent, tag, ``tlast``, 16-entry FIFO, AXI4-Stream master, pacing
+Register file         pclk     Registers, size table, twiddle window, load permission, status snapshots
+Core control          clk      Enable, stop acknowledge, twiddle writes, counters
+Sensor interface      pclk     Sensor control and capture, ``sensor_alarm``
+====================  =======  ===========================================================
+
+Decimation in time
+~~~~~~~~~~~~~~~~~~
+
+A size's plan is seven radices r\ :sub:`1` to r\ :sub:`7` (1 to 5) whose
+product is N. With P\ :sub:`1` = 1, P\ :sub:`s` = r\ :sub:`1`···r\ :sub:`s-1`,
+Q\ :sub:`s` = P\ :sub:`s`·r\ :sub:`s` and R\ :sub:`s` = N/Q\ :sub:`s`, the
+t-th sample read (t = 0 to N−1) has the digits i\ :sub:`s` = ⌊t/P\ :sub:`s`⌋
+mod r\ :sub:`s` and reads input sample k = Σ i\ :sub:`s`·R\ :sub:`s`. The digit
+counter advances once per sample, stage 1's digit fastest.
+
+At stage s a frame is a sequence of groups of Q\ :sub:`s` samples. Each group
+has r\ :sub:`s` blocks of P\ :sub:`s` samples, and block i holds the
+P\ :sub:`s`-point inverse DFT of one decimated subsequence. The stage multiplies
+element p of block i by e\ :sup:`+j2πpi/Q`\ :sub:`s` and combines the r
+blocks element by element with an r-point DFT, which yields the
+Q\ :sub:`s`-point inverse DFT of the group in natural order. Radix 1 passes a
+stage through.
+
+Numbers and scaling
+-------------------
+
+Samples are 16-bit two's-complement I and Q. The datapath carries a W-bit
+mantissa for I and for Q, set by the top-level parameter ``MANTISSA_W``
+(planned 16, accepted 14 to 18). The output is the unitary inverse DFT,
+x[n] = (1/√N)·Σ X[k]·e\ :sup:`+j2πkn/N`, as in 3GPP transform precoding.
+Scaling is block floating point: the frame is normalized on read-out, every
+stage shifts right by its scheduled amount, and the output carries the exponent
+E such that x[n] = y[n]·2\ :sup:`E` in input units.
+
+The arithmetic below is exact. The Python reference model (``model/``), the RTL
+and the testbench follow it bit for bit. rnd(x, s) is ⌊(x + 2\ :sup:`s−1`)/2\ :sup:`s`⌋
+for s ≥ 1 and x for s = 0, and sat\ :sub:`B` clamps to the B-bit signed range.
+
+#. Peak. pk is the largest of \|I\| and \|Q\| over the frame. The normalization
+   s\ :sub:`norm` is 0 if pk ≥ 2\ :sup:`14`, 15 if pk = 0, and otherwise the
+   largest s with pk·2\ :sup:`s` < 2\ :sup:`15`.
+#. Gain. The size table holds K, the smallest integer with 2\ :sup:`K`/√N ≥ 0.5,
+   and the 16-bit gain g = round(2\ :sup:`16+K`/√N). Read-out computes
+   v = sat\ :sub:`W`\ (rnd(X·2\ :sup:`snorm`·g, 32 − W)).
+#. Twiddle phase. inv_Q = rnd(T[b][c], a + 10) for
+   Q\ :sub:`s` = 2\ :sup:`a`·3\ :sup:`b`·5\ :sup:`c`, with
+   T[b][c] = round(2\ :sup:`42`/(3\ :sup:`b`·5\ :sup:`c`)). Within block i the
+   32-bit accumulator starts at 0 and adds step = i·inv_Q mod 2\ :sup:`32` after
+   each element. The table index is φ = ⌊(acc + 2\ :sup:`19`)/2\ :sup:`20`⌋
+   mod 4096, so the phase is rounded to the nearest of 4,096 steps.
+#. Twiddle value. The table holds pair k = (round(16384·cos(2πk/4096)),
+   round(16384·sin(2πk/4096))) for k = 0 to 511. With octant o = φ[11:9] and
+   f = φ[8:0], α is f for even o and 512 − f for odd o. Pair 512, the 45° point,
+   is the constant (11585, 11585). Octants 0 to 7 give (cos, sin) as
+   (c, s), (s, c), (−s, c), (−c, s), (−c, −s), (−s, −c), (s, −c), (c, −s) of pair α.
+#. Twiddle product. re = sat\ :sub:`W`\ (rnd(a·c − b·s, 14)) and
+   im = sat\ :sub:`W`\ (rnd(a·s + b·c, 14)).
+#. Butterfly. y\ :sub:`q` = Σ z\ :sub:`i`·e\ :sup:`+j2πiq/r`. For radix 1, 2 and 4
+   the exact integer sum Y gives y = sat\ :sub:`W`\ (rnd(Y, σ)). For radix 3
+   (K3 = 28378) and radix 5 (C1 = 10126, C2 = −26510, S1 = 31164, S2 = 19261)
+   the constant products are summed exactly in units of 2\ :sup:`−15` and
+   y = sat\ :sub:`W`\ (rnd(Y, 15 + σ)). The radix-3 outputs are
+   Y0 = (z0 + t1)·2\ :sup:`15` and Y1,2 = z0·2\ :sup:`15` − t1·2\ :sup:`14` ± j·K3·t2
+   with t1 = z1 + z2, t2 = z1 − z2. The radix-5 outputs are Y0 = (z0 + t1 + t2)·2\ :sup:`15`,
+   Y1,4 = A1 ± j·B1 and Y2,3 = A2 ± j·B2 with t1 = z1 + z4, t2 = z2 + z3,
+   t3 = z1 − z4, t4 = z2 − z3, A1 = z0·2\ :sup:`15` + C1·t1 + C2·t2,
+   A2 = z0·2\ :sup:`15` + C2·t1 + C1·t2, B1 = S1·t3 + S2·t4 and B2 = S2·t3 − S1·t4.
+#. SRAM fields. SRAM delay lines hold 16-bit fields. For W > 16, stages 4 to 7
+   requantize every twiddle product and every butterfly output to
+   sat\ :sub:`16`\ (rnd(v, W − 16))·2\ :sup:`W−16`, so the result does not depend
+   on which samples pass through memory.
+#. Output. y = sat\ :sub:`16`\ (rnd(v, W − 16)) for W > 16, or v·2\ :sup:`16−W`.
+   E = Σσ\ :sub:`s` − s\ :sub:`norm` − K.
+
+A transform has saturated when any clamp above changed a value. The engine
+counts such transforms in ``SAT_COUNT``.
+
+Size table and plans
+--------------------
+
+The size table has one entry per size index: N, K, the seven radices, the seven
+shifts and the gain. A plan is legal when N is a multiple of 12 up to 3,240, the
+radices multiply to N, and every stage keeps to its limits:
+
+=====  ==============================  =========  ========  ==================
+Stage  Delay line                      Max radix  Capacity  Min block size
+=====  ==============================  =========  ========  ==================
+1      Flip-flops                      5          4         
+2      Flip-flops                      5          20        
+3      Flip-flops                      5          100       
+4      2 x fakeram7_128x64             3          512       24 (radix > 1)
+5      fakeram_256x128                 3          1,024     24 (radix > 1)
+6      fakeram_256x128                 3          1,024     24 (radix > 1)
+7      3 x fakeram_256x128             4          3,072     48 (radix > 1)
+=====  ==============================  =========  ========  ==================
+
+A flip-flop stage needs (r\ :sub:`s` − 1)·P\ :sub:`s` ≤ capacity. An SRAM stage
+needs (r\ :sub:`s` − 1)·P\ :sub:`s` plus a margin for held samples (64 for stages
+4 to 6, 96 for stage 7) within its capacity. The register file refuses a plan
+that breaks a rule. The default plans, chosen by ``model/plans.py``, are listed
+with their delays, shifts, gains and SQNR in the generated size table below.
+
+.. include:: tables/size_table.rst
+
+The SQNR is measured against a double-precision unitary inverse DFT, with no
+fitted gain, on full-scale random QPSK (I and Q of ±23,170). The specification
+requires at least 50 dB at W = 16 for every size.
+
+Stages and delay lines
+----------------------
+
+A stage is a delay line with an in-place butterfly. Every slot enters the line
+and ages by one slot per slot. When element p of the last block of a group
+arrives, the stage reads the r − 1 earlier samples of that element, computes the
+butterfly, and writes output y\ :sub:`q` back where input x\ :sub:`q` was, so a
+stage never stores more than its delay. The stage output at any slot is the entry
+of age D\ :sub:`eff` + L, where L is the stage's fixed pipeline latency.
+
+A frame's own delay is D = (r − 1)·P. A shorter frame that follows a longer one
+would leave the stage while the longer one still drains, so each stage holds the
+new frame behind the old one. When a frame's first sample arrives, the stage sets
+D\ :sub:`eff` to the larger of D and the delay that places the frame's first
+output right after the previous frame's last output. That second term counts the
+idle slots since the previous frame, so a gap at the input shortens the hold and
+never lets two frames overlap. The held samples stay in the stage's own delay line,
+at their own ages, and the pipe never loses a slot to a size change.
+
+Stages 1 to 3 are shift registers with taps at the ages that the legal plans can
+produce. Stages 4 to 7 are rings addressed by slot count, four samples to a word
+(twelve for stage 7, whose three macros form one 384-bit word). In each word
+period the input stream writes one word, the output stream reads one word, and
+each butterfly stream reads and writes back the words of its block, replacing
+only its own lanes. Blocks need not be word-aligned. The minimum block size keeps
+a word that two blocks share from being read by one stream before the other has
+written it. A held frame's first block comes from memory, so an SRAM stage holds
+a frame either not at all or by at least three words' worth of slots.
+
+.. include:: tables/stage_memory.rst
+
+Pacing and the input ring
+-------------------------
+
+The ring holds 7,168 sample slots in seven 256x128 macros. A frame takes one
+descriptor slot (size index, tag and s\ :sub:`norm`) and N sample slots. The
+descriptor shares the frame's first word with its first samples and is written
+at ``tlast`` by rewriting that word from a saved copy, because the macros have
+no write mask. A frame with an error is discarded by rewinding the write
+pointer. Writes use odd cycles, one word per four samples, and reads use even
+cycles, one sample per access.
+
+The sequencer starts reading a frame when the frame is complete, the previous
+read has ended and fewer than eight frames are in flight. A frame is in flight
+from the start of its read until its last sample leaves the output port. The
+limit of eight bounds the per-frame state that every stage keeps, and it never
+starves the output, because eight frames of the smallest size outlast the
+pipeline latency of a frame.
+
+The input accepts while the samples held in the engine stay below
+2·N\ :sub:`max` + 64. A run of equal transforms at the input rate holds about
+2·N samples (one frame arriving and one in the pipe), so the limit never stops a
+source that keeps to the rate, while after back-pressure it bounds the backlog
+and with it the latency of later transforms.
+
+Timing, throughput and latency
+------------------------------
+
+The pipe advances one sample every two cycles, and all stages stall together.
+``m_axis_tready`` reaches only the output FIFO. The FIFO raises the pipe's
+advance request from its free space, registered, with room for the samples
+already in flight when the request drops.
+
+A frame that enters an empty engine arrives in 2(N − 1) cycles and spends
+2(N − 1) cycles in the delay lines, because the stage delays add up to N − 1
+slots. That leaves 76 cycles of the 4N + 72 bound for every register from the
+ring read to the output port.
+
+.. include:: tables/latency_budget.rst
+
+A transform that follows larger ones waits, at every stage, for the largest delay
+among the frames ahead of it since the engine last ran empty. When every stage's
+delay grows with N, that wait is at most the delays of the largest of them, and
+the latency is at most 4·N\ :sub:`max` + 72. The plan rules cannot keep every
+stage's delay growing with N, because the sizes with 5\ :sup:`3` need three
+radix-5 stages among the flip-flop stages while the powers of two load the SRAM
+stages. The mixed-size allowance L\ :sub:`mix` is the largest excess over all
+sequences, measured by the cycle model.
+
+.. include:: tables/timing_cases.rst
+
+Clocks, resets and modes
+------------------------
+
+=======  ==========  ================  ==================================================
+Clock    Period      Uncertainty       Domain
+=======  ==========  ================  ==================================================
+clk      0.8889 ns   27 ps setup, 8 ps hold   Datapath, SRAMs, both AXI4-Stream ports
+pclk     4.0 ns      120 ps setup, 8 ps hold  APB, register file, sensor, ``sensor_alarm``
+=======  ==========  ================  ==================================================
+
+The clocks are asynchronous. Each reset asserts at once through a synchronizer
+with asynchronous assertion and synchronous release. Every other flip-flop has a
+synchronous reset or none, because no ASAP7 scan flip-flop has an asynchronous
+reset. Signals cross between the domains as follows.
+
+=================================  ==========  =================================================
+Signal                             Direction   Scheme
+=================================  ==========  =================================================
+``ENABLE``                         pclk → clk  Two-flop synchronizer
+Stop acknowledge, clk in reset     clk → pclk  Two-flop synchronizers
+Twiddle write (address, data)      pclk → clk  Held stable under a toggle request and acknowledge
+Counters and status snapshot       clk → pclk  Held stable under a toggle request and acknowledge
+Size table                         pclk → clk  Static: written only while the stop acknowledge holds
+=================================  ==========  =================================================
+
+In the functional mode ``func`` both clocks run at speed. In ``shift`` both run
+at 100 MHz, ``scan_en`` is 1 and 16 full-scan chains shift. Clock gates are ASAP7
+integrated clock gates whose test enable is ``scan_en``. ``scan_mode`` holds the
+SRAM chip enables and the sensor's ``EN`` and ``START`` low and forces
+``sensor_alarm`` to 0.
+
+Floorplan
+---------
+
+The outline is a 3:2 rectangle, long west to east, sized for 56% utilization of
+the routed block. The macros cover 21,934 µm²: twelve 256x128 (16.72 x 84 µm),
+six 256x64 (16.72 x 42 µm), two 128x64 (16.72 x 21.6 µm) and the 12 x 12 µm
+sensor. With about 9,500 µm² of routed cells the core is
+(21,934 + 9,500)/0.56 = 56,130 µm², or 290 x 193 µm. The first full pass measures
+the routed cell area, and the outline is fixed from it at RTL freeze.
+
+=================  ==================================================================
+Region             Contents
+=================  ==================================================================
+West, ~107 µm      Two rows of four 256x128 (the ring and stage 5) flush with the south
+                   and north core edges, in columns MY, channel, R0, so every pin edge
+                   faces one of two vertical channels
+Middle, ~110 µm    Sequencer and stages 1 to 5. Twiddle macros and both 128x64 in four
+                   two-high columns along the south edge. Register file under the APB
+                   pins on the north edge, the sensor in the datapath north of the columns
+East, ~55 µm       Stage 6 and 7 macros in two rows of two facing one channel, output stage
+                   at the east port
+=================  ==================================================================
+
+Macros keep orientation R0 or MY, so the pin edge faces logic. The sensor sits at
+least 20 µm from every SRAM and from the outline, with a 3 µm halo free of
+standard cells and a routing blockage on M1 to M4. Signals use M1 to M7, and M8
+and M9 carry power only. The grid runs from the M1 and M2 rails through M5 straps,
+which also reach the SRAMs' M4 supply pins, and M6 and M7 to an M8 and M9 mesh
+whose M9 straps are the block's supply pins. The sensor's M5 supply pins are
+strapped up to that mesh.
+
+Static IR drop must stay within 3% on each rail and within 1.5% at the sensor's
+pins. The analysis adds 3 mW for each 256x128, 2 mW for each 256x64, 1.2 mW for
+each 128x64 and 0.4 mW for the sensor to the simulated cell power. Because the
+block's drop adds to the chip grid's, the 3% is the block's share and the chip
+must keep its own drop at the block's M9 pins within the chip budget.
+
+Verification
+------------
+
+The testbench ``tb/dauntless_tb.sv`` is written from this document and the
+interface document and checks every output sample bit for bit against the
+reference model's vectors in ``tests/cases/``. Its runs cover the sustained
+mixed-size workload that measures throughput and gives the activity for power,
+every size from an empty engine, the held-frame sequences, each reset alone in
+mid-traffic, long back-pressure, malformed transforms, the register and load
+rules, and the sensor.

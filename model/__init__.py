@@ -1,0 +1,1 @@
+"""Dauntless-DFT reference model."""

@@ -1,0 +1,468 @@
+"""Dauntless-DFT slot timing model."""
+
+import collections
+import os
+import sys
+
+if __package__ in (None, ""):
+    sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+
+from model import plan_rules
+
+# Fixed latencies in slots, to be replaced by the RTL's LATENCY constants
+READ_LATENCY = 3
+STAGE_LATENCY = (1, 4, 4, 4, 4, 4, 4)
+OUTPUT_LATENCY = 3
+
+# Cycles from the tlast handshake until the descriptor is in the ring
+DESCRIPTOR_CYCLES = 2
+
+RING_SLOTS = 7168
+INPUT_LIMIT_EXTRA = 64
+LATENCY_EXTRA = 72
+FIFO_DEPTH = 16
+
+# The advance request is registered, so one more sample can arrive after it drops
+FIFO_RESERVE = 2
+
+
+def storage_latency(stage):
+    # A flip-flop line has L extra entries behind its capacity, an SRAM ring has none
+    return STAGE_LATENCY[stage] if plan_rules.IS_SRAM[stage] else 0
+
+
+class Frame:
+    def __init__(self, number, n, plan):
+        self.number = number
+        self.n = n
+        self.plan = plan
+        self.first_accept = None
+        self.complete = None
+        self.n_max = None
+        self.from_empty = False
+        self.read_slot = None
+        self.output_start = None
+        self.output_end = None
+        self.delays = None
+        self.stage_starts = None
+        self.first_valid = None
+        self.last_pop = None
+        self.popped = 0
+        self.largest_gap = 0
+
+
+class Source:
+    """Offers frames beat by beat, each beat two cycles after the last one was accepted."""
+
+    def __init__(self, sizes, gaps=None, start=0):
+        self.sizes = list(sizes)
+        self.gaps = list(gaps) if gaps else [0] * len(self.sizes)
+        self.frame = 0
+        self.beat = 0
+        self.next_offer = start + self.gaps[0] if self.sizes else None
+
+    def offer(self, cycle):
+        return self.frame < len(self.sizes) and cycle >= self.next_offer
+
+    def accepted(self, cycle):
+        self.beat += 1
+        self.next_offer = cycle + 2
+        if self.beat == self.sizes[self.frame]:
+            self.frame += 1
+            self.beat = 0
+            if self.frame < len(self.sizes):
+                self.next_offer += self.gaps[self.frame]
+
+    def done(self):
+        return self.frame >= len(self.sizes)
+
+
+class Sink:
+    """Always ready, except inside the given (start, length) windows of cycles."""
+
+    def __init__(self, windows=()):
+        self.windows = list(windows)
+
+    def ready(self, cycle):
+        for start, length in self.windows:
+            if start <= cycle < start + length:
+                return False
+        return True
+
+    def resume_cycles(self):
+        return [start + length for start, length in self.windows]
+
+
+class Engine:
+    def __init__(self, table, f_max=plan_rules.F_MAX, limit_extra=INPUT_LIMIT_EXTRA):
+        self.table = table
+        self.f_max = f_max
+        self.limit_extra = limit_extra
+        self.cycle = 0
+        self.slot = 0
+        self.slot_go = True
+        self.tready = True
+        self.held = 0
+        self.n_max = 0
+        self.ring_used = 0
+        self.in_flight = 0
+        self.frames = []
+        self.waiting = collections.deque()
+        self.reading = None
+        self.scheduled = collections.deque()
+        self.fifo = collections.deque()
+        self.last_end = [None] * plan_rules.STAGES
+        self.arriving = None
+        self.arriving_count = 0
+        self.last_pop_cycle = None
+        self.last_pop_frame = None
+
+        # Records
+        self.max_ring = 0
+        self.max_held = 0
+        self.max_held_over = 0
+        self.max_in_flight = 0
+        self.max_span = [0] * plan_rules.STAGES
+        self.fifo_overflow = False
+        self.tready_low_run = 0
+        self.max_tready_low_run = 0
+        self.between_gaps = []
+
+    # Plan and stage timing of a frame whose read starts in this slot
+    def schedule(self, frame):
+        entry = frame.plan
+        radices = entry["radices"]
+        own = plan_rules.stage_delays(radices)
+        arrival = self.slot + READ_LATENCY
+        delays = []
+        starts = []
+        for stage in range(plan_rules.STAGES):
+            latency = STAGE_LATENCY[stage]
+            delay = own[stage]
+            if self.last_end[stage] is not None:
+                need = self.last_end[stage] - (arrival + latency) + 1
+                delay = max(delay, need)
+            hold = delay - own[stage]
+            if plan_rules.IS_SRAM[stage] and 0 < hold < plan_rules.H_MIN[stage]:
+                delay = own[stage] + plan_rules.H_MIN[stage]
+            start = arrival + delay + latency
+            self.last_end[stage] = start + frame.n - 1
+            self.max_span[stage] = max(self.max_span[stage], delay + storage_latency(stage))
+            delays.append(delay)
+            starts.append(start)
+            arrival = start
+        frame.delays = delays
+        frame.stage_starts = starts
+        frame.output_start = arrival + OUTPUT_LATENCY
+        frame.output_end = frame.output_start + frame.n - 1
+        self.scheduled.append(frame)
+
+    def start_read(self):
+        if self.reading is not None or not self.waiting:
+            return
+        frame = self.waiting[0]
+        if frame.complete is None or self.cycle < frame.complete + DESCRIPTOR_CYCLES:
+            return
+        if self.in_flight >= self.f_max:
+            return
+        self.waiting.popleft()
+        self.reading = frame
+        frame.read_slot = self.slot
+        self.in_flight += 1
+        self.max_in_flight = max(self.max_in_flight, self.in_flight)
+        self.schedule(frame)
+
+    def accept(self, size_index):
+        if self.arriving is None:
+            entry = self.table[size_index]
+            frame = Frame(len(self.frames), entry["n"], entry)
+            frame.first_accept = self.cycle
+            frame.from_empty = self.held == 0
+            self.n_max = max(self.n_max, frame.n)
+            frame.n_max = self.n_max
+            self.frames.append(frame)
+            self.waiting.append(frame)
+            self.arriving = frame
+            self.arriving_count = 0
+            self.ring_used += 2
+        else:
+            self.ring_used += 1
+        self.held += 1
+        self.arriving_count += 1
+        if self.arriving_count == self.arriving.n:
+            self.arriving.complete = self.cycle
+            self.arriving = None
+
+    def pop(self):
+        frame, position, ready = self.fifo[0]
+        valid = ready if self.last_pop_cycle is None else max(ready, self.last_pop_cycle + 1)
+        if position == 0:
+            frame.first_valid = valid
+            if self.last_pop_frame is not None:
+                self.between_gaps.append((self.last_pop_frame, frame, valid - self.last_pop_cycle - 2))
+        elif self.last_pop_cycle is not None:
+            frame.largest_gap = max(frame.largest_gap, valid - self.last_pop_cycle - 2)
+        self.fifo.popleft()
+        self.held -= 1
+        frame.popped += 1
+        frame.last_pop = self.cycle
+        self.last_pop_cycle = self.cycle
+        self.last_pop_frame = frame
+        if frame.popped == frame.n:
+            self.in_flight -= 1
+
+    def end_slot(self):
+        if self.reading is not None:
+            if self.slot == self.reading.read_slot + self.reading.n - 1:
+                self.ring_used -= 1 + self.reading.n
+                self.reading = None
+        if self.scheduled:
+            frame = self.scheduled[0]
+            if frame.output_start <= self.slot <= frame.output_end:
+                self.fifo.append((frame, self.slot - frame.output_start, self.cycle + 1))
+                if len(self.fifo) > FIFO_DEPTH:
+                    self.fifo_overflow = True
+                if self.slot == frame.output_end:
+                    self.scheduled.popleft()
+        self.slot += 1
+
+    def step(self, source, sink, size_indices):
+        cycle = self.cycle
+        first_cycle = cycle % 2 == 0
+
+        # Start a read at a slot boundary
+        if first_cycle and self.slot_go:
+            self.start_read()
+
+        # Input handshake
+        offered = source.offer(cycle)
+        if offered and self.tready:
+            self.accept(size_indices[source.frame])
+            source.accepted(cycle)
+            self.tready_low_run = 0
+        elif offered:
+            self.tready_low_run += 1
+            self.max_tready_low_run = max(self.max_tready_low_run, self.tready_low_run)
+        else:
+            self.tready_low_run = 0
+
+        # Output handshake
+        if self.fifo and self.fifo[0][2] <= cycle and sink.ready(cycle):
+            self.pop()
+
+        # Advance the pipe and register the next slot's advance
+        if not first_cycle:
+            if self.slot_go:
+                self.end_slot()
+            self.slot_go = FIFO_DEPTH - len(self.fifo) > FIFO_RESERVE
+
+        if self.held == 0:
+            self.n_max = 0
+        self.max_held = max(self.max_held, self.held)
+        self.max_held_over = max(self.max_held_over, self.held - 2 * self.n_max)
+        self.max_ring = max(self.max_ring, self.ring_used)
+        ring_room = self.ring_used + 2 <= RING_SLOTS
+        self.tready = self.held + 1 <= 2 * self.n_max + self.limit_extra and ring_room
+        self.cycle += 1
+
+    def busy(self):
+        return self.held > 0 or self.arriving is not None
+
+
+def simulate(size_indices, table, gaps=None, sink_windows=(), f_max=plan_rules.F_MAX,
+             limit_extra=INPUT_LIMIT_EXTRA, limit_cycles=5_000_000):
+    engine = Engine(table, f_max, limit_extra)
+    source = Source([table[index]["n"] for index in size_indices], gaps)
+    sink = Sink(sink_windows)
+    while not source.done() or engine.busy():
+        engine.step(source, sink, size_indices)
+        if engine.cycle > limit_cycles:
+            raise RuntimeError("simulation did not finish")
+    return engine, sink
+
+
+def summarise(engine, sink, l_mix):
+    """Latency margins and check results of one run."""
+    resume = sink.resume_cycles()
+    drained = None
+    if resume:
+        last_resume = max(resume)
+        # Frames accepted after the backlog held at the resume has left
+        held_frames = [frame for frame in engine.frames
+                       if frame.first_accept < last_resume and frame.last_pop >= last_resume]
+        drained = max(frame.last_pop for frame in held_frames) if held_frames else last_resume
+
+    empty_margin = None
+    mixed_margin = None
+    worst_excess = None
+    unchecked = 0
+    run_size = None
+    for frame in engine.frames:
+        latency = frame.first_valid - frame.first_accept
+        if frame.from_empty:
+            run_size = frame.n
+        elif frame.n != run_size or frame.n_max != run_size:
+            run_size = None
+        if drained is not None and frame.first_accept <= drained:
+            unchecked += 1
+            continue
+        if run_size is not None:
+            margin = 4 * frame.n + LATENCY_EXTRA - latency
+            empty_margin = margin if empty_margin is None else min(empty_margin, margin)
+        margin = 4 * frame.n_max + LATENCY_EXTRA + l_mix - latency
+        mixed_margin = margin if mixed_margin is None else min(mixed_margin, margin)
+        excess = latency - 4 * frame.n_max - LATENCY_EXTRA
+        worst_excess = excess if worst_excess is None else max(worst_excess, excess)
+
+    inside_gap = max(frame.largest_gap for frame in engine.frames)
+    between_gap = max([gap for before, after, gap in engine.between_gaps if after.n <= before.n] or [0])
+    spans = list(engine.max_span)
+
+    failures = []
+    if empty_margin is not None and empty_margin < 0:
+        failures.append("4N+72")
+    if mixed_margin is not None and mixed_margin < 0:
+        failures.append("4Nmax+72+Lmix")
+    if not sink.windows and engine.max_tready_low_run > 8:
+        failures.append("tready")
+    if not sink.windows and inside_gap > 0:
+        failures.append("gap in frame")
+    if not sink.windows and between_gap > 8:
+        failures.append("gap between frames")
+    if any(spans[stage] > plan_rules.CAPACITY[stage] for stage in range(plan_rules.STAGES)):
+        failures.append("stage capacity")
+    if engine.max_ring > RING_SLOTS:
+        failures.append("ring")
+    if engine.max_in_flight > engine.f_max:
+        failures.append("frames in flight")
+    if engine.fifo_overflow:
+        failures.append("output FIFO")
+
+    return dict(
+        frames=len(engine.frames),
+        cycles=engine.cycle,
+        tready_low=engine.max_tready_low_run,
+        empty_margin=empty_margin,
+        mixed_margin=mixed_margin,
+        worst_excess=worst_excess,
+        unchecked=unchecked,
+        spans=spans,
+        ring=engine.max_ring,
+        held=engine.max_held,
+        held_over=engine.max_held_over,
+        in_flight=engine.max_in_flight,
+        inside_gap=inside_gap,
+        between_gap=between_gap,
+        failures=failures,
+    )
+
+
+def mixed_allowance(table):
+    """L_mix in cycles: the largest excess of the running maximum stage delays."""
+    running = [0] * plan_rules.STAGES
+    worst = 0
+    for entry in sorted(table, key=lambda item: item["n"]):
+        delays = plan_rules.stage_delays(entry["radices"])
+        running = [max(old, new) for old, new in zip(running, delays)]
+        worst = max(worst, sum(running) - sum(delays))
+    return 2 * worst
+
+
+def standard_cases(table, seed=5):
+    import random
+
+    index_of = {entry["n"]: index for index, entry in enumerate(table)}
+    largest = index_of[max(index_of)]
+    smallest = index_of[min(index_of)]
+    every = list(range(len(table)))
+    generator = random.Random(seed)
+    cases = []
+
+    # Single sizes and runs from an empty engine
+    cases.append(("Each size alone from empty", [[index] for index in every], {}))
+    cases.append(("Four of each size from empty", [[index] * 4 for index in every], {}))
+
+    # Mixed sequences
+    cases.append(("1,800 and 1,200 alternating, 20 frames",
+                  [[index_of[1800], index_of[1200]] * 10], {}))
+    cases.append(("3,240 and 12 alternating, 20 frames", [[largest, smallest] * 10], {}))
+    cases.append(("3,240 then 270 frames of 12", [[largest] + [smallest] * 270], {}))
+    cases.append(("Descending sweep of all sizes", [every[::-1]], {}))
+    cases.append(("Ascending sweep of all sizes", [every], {}))
+    for run in range(3):
+        order = every[:]
+        generator.shuffle(order)
+        cases.append((f"Random order of all sizes ({run + 1})", [order], {}))
+    cases.append(("100 random sizes", [[generator.choice(every) for _ in range(100)]], {}))
+    cases.append(("3,240, 20 frames of 12, 3,240", [[largest] + [smallest] * 20 + [largest]], {}))
+    cases.append(("3,240, 3,072, 3,240", [[largest, index_of[3072], largest]], {}))
+    cases.append(("3,000, 2,916, 3,000", [[index_of[3000], index_of[2916], index_of[3000]]], {}))
+    cases.append(("3,240, gap of 120 slots, 3,072",
+                  [[largest, index_of[3072]]], dict(gaps=[0, 240])))
+
+    # Sink back-pressure in the middle of random traffic
+    traffic = [generator.choice(every) for _ in range(60)]
+    for length in (10_000, 20_000):
+        cases.append((f"Sink stalled {length:,} cycles, then released",
+                      [traffic], dict(sink_windows=[(30_000, length)])))
+    return cases
+
+
+def run_cases(table, f_max=plan_rules.F_MAX, limit_extra=INPUT_LIMIT_EXTRA, progress=True):
+    l_mix = mixed_allowance(table)
+    results = []
+    for name, sequences, options in standard_cases(table):
+        summaries = []
+        for sequence in sequences:
+            engine, sink = simulate(sequence, table, f_max=f_max, limit_extra=limit_extra, **options)
+            summaries.append(summarise(engine, sink, l_mix))
+        merged = merge(summaries)
+        results.append((name, merged))
+        if progress:
+            verdict = ", ".join(merged["failures"]) if merged["failures"] else "pass"
+            print(f"{name}: {merged['frames']} frames, input stall {merged['tready_low']} cycles, "
+                  f"latency margins {merged['empty_margin']} / {merged['mixed_margin']} cycles, "
+                  f"{verdict}", flush=True)
+    return l_mix, results
+
+
+def merge(summaries):
+    def smallest(key):
+        values = [summary[key] for summary in summaries if summary[key] is not None]
+        return min(values) if values else None
+
+    def largest(key):
+        values = [summary[key] for summary in summaries if summary[key] is not None]
+        return max(values) if values else None
+
+    merged = dict(
+        frames=sum(summary["frames"] for summary in summaries),
+        empty_margin=smallest("empty_margin"),
+        mixed_margin=smallest("mixed_margin"),
+        worst_excess=largest("worst_excess"),
+        unchecked=sum(summary["unchecked"] for summary in summaries),
+        spans=[max(summary["spans"][stage] for summary in summaries)
+               for stage in range(plan_rules.STAGES)],
+        failures=sorted({failure for summary in summaries for failure in summary["failures"]}),
+    )
+    for key in ("tready_low", "ring", "held", "held_over", "in_flight", "inside_gap", "between_gap"):
+        merged[key] = largest(key)
+    return merged
+
+
+def main():
+    import argparse
+
+    from model import dauntless_model
+
+    parser = argparse.ArgumentParser(description="Run the timing cases on the default plans.")
+    parser.add_argument("--f-max", type=int, default=plan_rules.F_MAX)
+    parser.add_argument("--limit-extra", type=int, default=INPUT_LIMIT_EXTRA)
+    arguments = parser.parse_args()
+    allowance, results = run_cases(dauntless_model.default_table(), arguments.f_max, arguments.limit_extra)
+    failed = [name for name, summary in results if summary["failures"]]
+    print(f"L_mix {allowance} cycles, {len(results) - len(failed)} cases pass, {len(failed)} fail")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,92 @@
+"""Slot timing model tests."""
+
+import os
+import sys
+
+if __package__ in (None, ""):
+    sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+
+from model import cycle_model
+from model import dauntless_model
+from model import plan_rules
+
+TABLE = dauntless_model.default_table()
+INDEX = {entry["n"]: index for index, entry in enumerate(TABLE)}
+L_MIX = cycle_model.mixed_allowance(TABLE)
+
+
+def run(sizes, **options):
+    engine, sink = cycle_model.simulate([INDEX[n] for n in sizes], TABLE, **options)
+    return engine, cycle_model.summarise(engine, sink, L_MIX)
+
+
+def test_empty_engine_latency():
+    for n in (12, 300, 1500, 3240):
+        engine, summary = run([n])
+        frame = engine.frames[0]
+        latency = frame.first_valid - frame.first_accept
+        print(f"  N = {n}: latency {latency} cycles, bound {4 * n + 72}")
+        assert latency <= 4 * n + 72
+        assert frame.delays == plan_rules.stage_delays(frame.plan["radices"])
+        assert summary["failures"] == []
+
+
+def test_hold_follows_previous_frame():
+    engine, summary = run([3240, 1080])
+    first, second = engine.frames
+    assert second.output_start == first.output_end + 1
+    own = plan_rules.stage_delays(second.plan["radices"])
+    for stage in range(plan_rules.STAGES):
+        first_end = first.stage_starts[stage] + first.n - 1
+        hold = second.delays[stage] - own[stage]
+        print(f"  stage {stage + 1}: own delay {own[stage]}, held {hold}")
+        assert second.stage_starts[stage] > first_end
+        if hold > 0:
+            assert second.stage_starts[stage] == first_end + 1 or hold == plan_rules.H_MIN[stage]
+    assert summary["failures"] == []
+
+
+def test_short_hold_rounds_up_to_h_min():
+    # Stage 7 of 2,880 is 27 slots shorter than that of 2,916
+    engine, _ = run([2916, 2880])
+    own = plan_rules.stage_delays(engine.frames[1].plan["radices"])
+    assert plan_rules.stage_delays(engine.frames[0].plan["radices"])[6] - own[6] == 27
+    assert engine.frames[1].delays[6] == own[6] + plan_rules.H_MIN[6]
+
+
+def test_frames_leave_in_order_without_overlap():
+    engine, summary = run([1800, 1200] * 4 + [3240, 12, 12, 3072])
+    for before, after in zip(engine.frames, engine.frames[1:]):
+        assert after.output_start > before.output_end
+        assert after.first_valid > before.last_pop
+    assert summary["inside_gap"] == 0
+    assert summary["tready_low"] <= 8
+
+
+def test_input_limit_holds():
+    engine, summary = run([3240] + [12] * 400, sink_windows=[(8000, 20000)])
+    limit = 2 * 3240 + cycle_model.INPUT_LIMIT_EXTRA
+    print(f"  most samples held {summary['held']}, limit {limit}")
+    assert summary["held"] <= limit
+    assert summary["ring"] <= cycle_model.RING_SLOTS
+    assert summary["tready_low"] > 10000
+
+
+def test_checks_can_fail():
+    # One frame in flight forces bubbles, which the latency and stall checks must see
+    _, summary = run([120, 3240, 120, 3240], f_max=1)
+    print(f"  failures with one frame in flight: {summary['failures']}")
+    assert "4Nmax+72+Lmix" in summary["failures"]
+
+
+def test_mixed_excess_shows_as_output_gap():
+    # 2,916 behind 3,000 waits 14 slots more than the pair's own delays
+    _, summary = run([3000, 2916])
+    assert summary["between_gap"] == 28
+    assert "gap between frames" in summary["failures"]
+
+
+if __name__ == "__main__":
+    from model.testing import run_tests
+
+    run_tests(globals())
