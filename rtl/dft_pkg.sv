@@ -1,0 +1,51 @@
+// Dauntless-DFT constants
+
+package dft_pkg;
+
+  // Frames and plan fields
+  localparam int STAGES = 7;
+  localparam int F_MAX = 8;
+  localparam int ID_W = 3;
+  localparam int RADIX_W = 3;
+  localparam int P_W = 12;
+  localparam int SHIFT_W = 2;
+  localparam int INV_Q_W = 32;
+  localparam int N_W = 12;
+  localparam int N_MIN = 12;
+  localparam int N_MAX = 3240;
+
+  // Mantissa width range
+  localparam int MANTISSA_W_DEFAULT = 16;
+  localparam int MANTISSA_W_MIN = 14;
+  localparam int MANTISSA_W_MAX = 18;
+
+  // Stage limits, index is the stage number
+  localparam int STAGE_MAX_RADIX [1:STAGES] = '{5, 5, 5, 3, 3, 3, 4};
+  localparam int STAGE_CAPACITY [1:STAGES] = '{4, 20, 100, 512, 1024, 1024, 3072};
+  localparam int STAGE_P_MIN [1:STAGES] = '{1, 1, 1, 24, 24, 24, 48};
+  localparam int STAGE_MARGIN [1:STAGES] = '{0, 0, 0, 64, 64, 64, 96};
+  localparam int STAGE_WORD_SAMPLES [1:STAGES] = '{1, 1, 1, 4, 4, 4, 12};
+
+  // Unit latencies
+  // The butterfly's is in clock cycles, the others are in slots.
+  localparam int BUTTERFLY_LATENCY = 3;
+  localparam int TWIDDLE_LATENCY = 1;
+  localparam int FLOP_STAGE_LATENCY = 2;
+  localparam int FLOP_STAGE_TWIDDLE_LATENCY = FLOP_STAGE_LATENCY + TWIDDLE_LATENCY;
+
+  // Plan of one stage
+  typedef struct packed {
+    logic [RADIX_W-1:0] radix;
+    logic [P_W-1:0] p;
+    logic [SHIFT_W-1:0] shift;
+    logic [INV_Q_W-1:0] inv_q;
+  } stage_plan_t;
+
+  // Plan of one frame
+  typedef struct packed {
+    stage_plan_t [STAGES:1] stage;
+    logic [N_W-1:0] n;
+    logic [ID_W-1:0] id;
+  } plan_t;
+
+endpackage
