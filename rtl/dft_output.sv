@@ -1,0 +1,298 @@
+// Output stage
+
+module dft_output #(
+  parameter int W = 16,
+  parameter int FRAME_IDS = 8,
+  parameter int SAT_SOURCES = 8
+) (
+  input  logic                               clk,
+  input  logic                               rst_n,
+  input  logic                               phase,
+  input  logic                               slot_go,
+
+  input  logic                               in_valid,
+  input  logic                               in_first,
+  input  logic signed [W-1:0]                in_re,
+  input  logic signed [W-1:0]                in_im,
+
+  input  logic                               desc_push,
+  input  logic [9:0]                         desc_tag,
+  input  logic [5:0]                         desc_exp,
+  input  logic [11:0]                        desc_n,
+  input  logic [2:0]                         desc_id,
+
+  input  logic [SAT_SOURCES-1:0]             sat_valid,
+  input  logic [SAT_SOURCES-1:0][2:0]        sat_id,
+
+  output logic [31:0]                        m_axis_tdata,
+  output logic [15:0]                        m_axis_tuser,
+  output logic                               m_axis_tlast,
+  output logic                               m_axis_tvalid,
+  input  logic                               m_axis_tready,
+
+  output logic                               slot_request,
+  output logic                               beat_done,
+  output logic                               frame_done,
+  output logic                               sat_frame,
+  output logic                               output_empty
+);
+
+  localparam int DEPTH = 16;
+  localparam int ENTRY_W = 52;
+  localparam int DESC_W = 31;
+
+  // Stop requesting slots while fewer than two entries are free. The sample in
+  // the capture register and the one of the slot already granted when the
+  // request falls both still arrive.
+  localparam int REQUEST_LIMIT = DEPTH - 2;
+
+  // Frame descriptors
+  logic [DESC_W-1:0] desc_head;
+  logic              desc_empty;
+  logic              desc_full;
+  logic              desc_pop;
+  logic [9:0]        head_tag;
+  logic [5:0]        head_exp;
+  logic [11:0]       head_n;
+  logic [2:0]        head_id;
+
+  dft_plan_fifo #(
+    .WIDTH(DESC_W),
+    .DEPTH(FRAME_IDS)
+  ) u_desc_fifo (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .push     (desc_push),
+    .push_data({desc_tag, desc_exp, desc_n, desc_id}),
+    .pop      (desc_pop),
+    .head     (desc_head),
+    .empty    (desc_empty),
+    .full     (desc_full)
+  );
+
+  assign {head_tag, head_exp, head_n, head_id} = desc_head;
+
+  // Take the sample in the first cycle of a granted slot, one cycle before
+  // slot_end, to save a cycle of latency. slot_go holds for the whole slot, so
+  // every sample is still taken exactly once.
+  logic capture;
+
+  assign capture = slot_go & ~phase & in_valid;
+  assign desc_pop = capture & in_first;
+
+  // Round to 16 bits
+  logic [15:0] round_re;
+  logic [15:0] round_im;
+  logic        round_clamped;
+
+  if (W > 16) begin : g_round
+    localparam int SHIFT = W - 16;
+    localparam logic signed [W:0] HALF = (W + 1)'(1) <<< (SHIFT - 1);
+    localparam logic signed [16:0] MAX16 = 17'sd32767;
+    logic signed [W:0]  sum_re;
+    logic signed [W:0]  sum_im;
+    logic signed [16:0] short_re;
+    logic signed [16:0] short_im;
+
+    assign sum_re = {in_re[W-1], in_re} + HALF;
+    assign sum_im = {in_im[W-1], in_im} + HALF;
+    assign short_re = 17'(sum_re >>> SHIFT);
+    assign short_im = 17'(sum_im >>> SHIFT);
+
+    // Clamp the top only, since rounding can never go below -32768
+    assign round_re = (short_re > MAX16) ? 16'h7fff : short_re[15:0];
+    assign round_im = (short_im > MAX16) ? 16'h7fff : short_im[15:0];
+    assign round_clamped = (short_re > MAX16) | (short_im > MAX16);
+  end else begin : g_widen
+    assign round_re = 16'(in_re) << (16 - W);
+    assign round_im = 16'(in_im) << (16 - W);
+    assign round_clamped = 1'b0;
+  end
+
+  // Track the current frame
+  logic [9:0]  frame_tag;
+  logic [5:0]  frame_exp;
+  logic [2:0]  frame_id;
+  logic [11:0] beats_left;
+  logic [11:0] beats_now;
+  logic [9:0]  beat_tag;
+  logic [5:0]  beat_exp;
+  logic [2:0]  beat_id;
+
+  assign beats_now = in_first ? head_n : beats_left;
+  assign beat_tag = in_first ? head_tag : frame_tag;
+  assign beat_exp = in_first ? head_exp : frame_exp;
+  assign beat_id = in_first ? head_id : frame_id;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      frame_tag <= '0;
+      frame_exp <= '0;
+      frame_id <= '0;
+      beats_left <= '0;
+    end else if (capture) begin
+      frame_tag <= beat_tag;
+      frame_exp <= beat_exp;
+      frame_id <= beat_id;
+      beats_left <= beats_now - 12'd1;
+    end
+  end
+
+  // Capture register
+  logic               capture_valid;
+  logic [ENTRY_W-1:0] capture_entry;
+  logic               capture_clamped;
+  logic [2:0]         capture_id;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      capture_valid <= 1'b0;
+      capture_entry <= '0;
+      capture_clamped <= 1'b0;
+    end else begin
+      capture_valid <= capture;
+      if (capture) begin
+        capture_entry <= {beat_id, beats_now == 12'd1, beat_tag, beat_exp, round_im, round_re};
+        capture_clamped <= round_clamped;
+      end
+    end
+  end
+
+  assign capture_id = capture_entry[ENTRY_W-1 -: 3];
+
+  // Output register and handshake
+  logic               out_valid;
+  logic [ENTRY_W-1:0] out_entry;
+  logic               handshake;
+  logic               load_out;
+  logic               out_last;
+  logic [2:0]         out_id;
+
+  assign m_axis_tvalid = out_valid & rst_n;
+  assign m_axis_tdata = out_entry[31:0];
+  assign m_axis_tuser = out_entry[47:32];
+  assign m_axis_tlast = out_entry[48];
+  assign out_last = out_entry[48];
+  assign out_id = out_entry[51:49];
+
+  assign handshake = m_axis_tvalid & m_axis_tready;
+  assign load_out = ~out_valid | handshake;
+
+  // Sample storage
+  logic [ENTRY_W-1:0] storage [DEPTH];
+  logic [3:0]         write_pointer;
+  logic [3:0]         read_pointer;
+  logic [4:0]         count;
+  logic               from_storage;
+  logic               bypass;
+  logic               write;
+
+  assign from_storage = load_out & (count != 5'd0);
+  assign bypass = load_out & (count == 5'd0) & capture_valid;
+  assign write = capture_valid & ~bypass;
+
+  always_ff @(posedge clk) begin
+    if (write) begin
+      storage[write_pointer] <= capture_entry;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      count <= '0;
+    end else begin
+      if (write) begin
+        write_pointer <= write_pointer + 4'd1;
+      end
+      if (from_storage) begin
+        read_pointer <= read_pointer + 4'd1;
+      end
+      count <= count + {4'd0, write} - {4'd0, from_storage};
+    end
+  end
+
+  // Load the port register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+      out_entry <= '0;
+    end else if (load_out) begin
+      out_valid <= from_storage | bypass;
+      if (from_storage) begin
+        out_entry <= storage[read_pointer];
+      end else if (bypass) begin
+        out_entry <= capture_entry;
+      end
+    end
+  end
+
+  // Request slots from free space
+  logic [4:0] held;
+
+  assign held = count + {4'd0, capture_valid};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_request <= 1'b0;
+    end else begin
+      slot_request <= (held <= 5'(REQUEST_LIMIT));
+    end
+  end
+
+  // Collect saturation per frame id
+  logic [FRAME_IDS-1:0] sat_flag;
+  logic [FRAME_IDS-1:0] sat_set;
+  logic [FRAME_IDS-1:0] sat_clear;
+  logic                 last_taken;
+
+  always_comb begin
+    sat_set = '0;
+    for (int source = 0; source < SAT_SOURCES; source++) begin
+      if (sat_valid[source]) begin
+        sat_set[sat_id[source]] = 1'b1;
+      end
+    end
+    if (capture_valid & capture_clamped) begin
+      sat_set[capture_id] = 1'b1;
+    end
+  end
+
+  assign last_taken = handshake & out_last;
+  assign sat_clear = last_taken ? (FRAME_IDS'(1) << out_id) : '0;
+
+  // Let the clear win over a set in the same cycle, because that set can only
+  // belong to the frame that is leaving.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sat_flag <= '0;
+    end else begin
+      sat_flag <= (sat_flag | sat_set) & ~sat_clear;
+    end
+  end
+
+  // Report beats and frames
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_done <= 1'b0;
+      frame_done <= 1'b0;
+      sat_frame <= 1'b0;
+      output_empty <= 1'b1;
+    end else begin
+      beat_done <= handshake;
+      frame_done <= last_taken;
+      sat_frame <= last_taken & (sat_flag[out_id] | sat_set[out_id]);
+      output_empty <= ~capture_valid & (count == 5'd0) & ~out_valid;
+    end
+  end
+
+  // Check the storage and descriptor order
+  assert property (@(posedge clk) disable iff (!rst_n) !(write && count == 5'(DEPTH)))
+    else $error("output storage overflow");
+  assert property (@(posedge clk) disable iff (!rst_n) !(desc_pop && desc_empty))
+    else $error("frame start without a descriptor");
+  assert property (@(posedge clk) disable iff (!rst_n) !(desc_push && desc_full && !desc_pop))
+    else $error("descriptor queue overflow");
+
+endmodule
