@@ -1,0 +1,44 @@
+// 256x128 SRAM model
+
+module fakeram_256x128 (
+  rd_out,
+  addr_in,
+  we_in,
+  wd_in,
+  clk,
+  ce_in
+);
+
+  output reg [127:0] rd_out;
+  input      [7:0]   addr_in;
+  input              we_in;
+  input      [127:0] wd_in;
+  input              clk;
+  input              ce_in;
+
+  reg [127:0] memory [0:255];
+
+  integer word;
+
+  always @(posedge clk) begin
+    if (ce_in === 1'b0) begin
+      // Drop the read data of an idle cycle
+      rd_out <= {128{1'bx}};
+    end else if ((^{ce_in, we_in, addr_in} !== 1'b0) && (^{ce_in, we_in, addr_in} !== 1'b1)) begin
+      // Spoil the whole array on an unknown control
+      rd_out <= {128{1'bx}};
+      if (we_in !== 1'b0) begin
+        for (word = 0; word < 256; word = word + 1) begin
+          memory[word] <= {128{1'bx}};
+        end
+      end
+    end else begin
+      // Read the old word and overwrite it
+      rd_out <= memory[addr_in];
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+      end
+    end
+  end
+
+endmodule
