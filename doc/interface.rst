@@ -113,9 +113,11 @@ Registers
 ---------
 
 APB3 accesses complete without wait states, except the odd twiddle write, which
-waits for the core clock domain. An access to an address that is not listed
-completes with ``apb_pslverr`` high and reads 0. Reserved bits read 0 and are
-ignored on write.
+waits for the core clock domain. An access to an address that is not listed, or
+that is not a multiple of four, completes with ``apb_pslverr`` high and reads 0.
+A write to a read-only register or to the ``TABLE`` window is ignored and
+completes without error. ``PLAN_COMMIT`` and ``TWIDDLE`` read as 0. Reserved bits
+read 0 and are ignored on write.
 
 =========  ====================  ======  ==============================================
 Offset     Name                  Access  Contents
@@ -147,7 +149,7 @@ Bit    Name          Access  Reset  Meaning
 =====  ============  ======  =====  ===================================================
 0      ``LOAD_OK``   RO      0      Table and twiddle writes are accepted now
 1      ``IDLE``      RO      0      The engine holds no sample
-2      ``CLK_RESET`` RO      1      The core clock domain is in reset
+2      ``CLK_RESET`` RO      \-     The core clock domain is in reset (live)
 8      ``SAT``       W1C     0      A transform saturated
 9      ``LEN_ERR``   W1C     0      A transform had a length error
 10     ``SIZE_ERR``  W1C     0      A transform had a size index of 53 or above
@@ -217,8 +219,11 @@ lost, the counters clear, ``s_axis_tready`` and ``m_axis_tvalid`` are low from
 the moment ``rst_n`` falls, and ``STATUS.CLK_RESET`` reads 1. While the APB
 domain sees the core domain in reset it sets the size table to its defaults. An
 odd twiddle write that waits when ``rst_n`` falls completes with
-``apb_pslverr``. After release, ``s_axis_tready`` rises within 8 cycles if
-``ENABLE`` is 1. A beat offered in the first cycle after release waits for it
+``apb_pslverr``. The core holds input off after release until the APB domain
+has acknowledged the reset, so the table holds its defaults before the first
+beat. When ``rst_n`` has been low for at least four ``pclk`` periods,
+``s_axis_tready`` rises within 8 cycles of release if ``ENABLE`` is 1. A shorter
+reset is still seen, and input then waits for the acknowledge. A beat offered in the first cycle after release waits for it
 and is taken as the first beat of a transform.
 
 ``presetn`` alone clears the registers of the APB domain except the size table:

@@ -189,14 +189,16 @@ pointer. Writes use odd cycles, one word per four samples, and reads use even
 cycles, one sample per access.
 
 The sequencer starts reading a frame when the frame is complete, the previous
-read has ended and fewer than eight frames are in flight. A frame is in flight
+read has ended and fewer than sixteen frames are in flight. A frame is in flight
 from the start of its read until its last sample leaves the output port. The
-limit of eight bounds the per-frame state that every stage keeps, and it never
-starves the output, because eight frames of the smallest size outlast the
-pipeline latency of a frame.
+limit bounds the per-frame state that every stage keeps. Frames held behind a
+large one stay in flight until it has left, so a burst of more than fourteen
+frames of 12 between two 3,240-point frames reaches the limit, and the second
+large frame then starts late and misses the mixed-size latency bound (see the
+timing cases below).
 
 The input accepts while the samples held in the engine stay below
-2·N\ :sub:`max` + 64. A run of equal transforms at the input rate holds about
+2·N\ :sub:`max` + 160. A run of equal transforms at the input rate holds about
 2·N samples (one frame arriving and one in the pipe), so the limit never stops a
 source that keeps to the rate, while after back-pressure it bounds the backlog
 and with it the latency of later transforms.

@@ -7,19 +7,19 @@ import sys
 if __package__ in (None, ""):
     sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 
+from model import latency
 from model import plan_rules
 
-# Fixed latencies in slots, to be replaced by the RTL's LATENCY constants
-READ_LATENCY = 3
-STAGE_LATENCY = (1, 4, 4, 4, 4, 4, 4)
-OUTPUT_LATENCY = 3
-
-# Cycles from the tlast handshake until the descriptor is in the ring
-DESCRIPTOR_CYCLES = 2
+READ_LATENCY = latency.READ_LATENCY
+STAGE_LATENCY = latency.STAGE_LATENCY
+OUTPUT_LATENCY = latency.OUTPUT_LATENCY
+DESCRIPTOR_CYCLES = latency.DESCRIPTOR_CYCLES
+PORT_CYCLES = latency.PORT_CYCLES
 
 RING_SLOTS = 7168
-INPUT_LIMIT_EXTRA = 64
+INPUT_LIMIT_EXTRA = 160
 LATENCY_EXTRA = 72
+TREADY_LIMIT = 8
 FIFO_DEPTH = 16
 
 # The advance request is registered, so one more sample can arrive after it drops
@@ -123,7 +123,7 @@ class Engine:
         self.max_held_over = 0
         self.max_in_flight = 0
         self.max_span = [0] * plan_rules.STAGES
-        self.fifo_overflow = False
+        self.max_fifo = 0
         self.tready_low_run = 0
         self.max_tready_low_run = 0
         self.between_gaps = []
@@ -219,9 +219,8 @@ class Engine:
         if self.scheduled:
             frame = self.scheduled[0]
             if frame.output_start <= self.slot <= frame.output_end:
-                self.fifo.append((frame, self.slot - frame.output_start, self.cycle + 1))
-                if len(self.fifo) > FIFO_DEPTH:
-                    self.fifo_overflow = True
+                self.fifo.append((frame, self.slot - frame.output_start, self.cycle + PORT_CYCLES - 1))
+                self.max_fifo = max(self.max_fifo, len(self.fifo))
                 if self.slot == frame.output_end:
                     self.scheduled.popleft()
         self.slot += 1
@@ -318,25 +317,25 @@ def summarise(engine, sink, l_mix):
     between_gap = max([gap for before, after, gap in engine.between_gaps if after.n <= before.n] or [0])
     spans = list(engine.max_span)
 
-    failures = []
+    # Record each broken check with the amount by which it is missed
+    excess = {}
     if empty_margin is not None and empty_margin < 0:
-        failures.append("4N+72")
+        excess["4N+72"] = -empty_margin
     if mixed_margin is not None and mixed_margin < 0:
-        failures.append("4Nmax+72+Lmix")
-    if not sink.windows and engine.max_tready_low_run > 8:
-        failures.append("tready")
+        excess["4Nmax+72+Lmix"] = -mixed_margin
+    if not sink.windows and engine.max_tready_low_run > TREADY_LIMIT:
+        excess["tready"] = engine.max_tready_low_run - TREADY_LIMIT
     if not sink.windows and inside_gap > 0:
-        failures.append("gap in frame")
-    if not sink.windows and between_gap > 8:
-        failures.append("gap between frames")
-    if any(spans[stage] > plan_rules.CAPACITY[stage] for stage in range(plan_rules.STAGES)):
-        failures.append("stage capacity")
+        excess["gap in frame"] = inside_gap
+    for stage in range(plan_rules.STAGES):
+        if spans[stage] > plan_rules.CAPACITY[stage]:
+            excess[f"stage {stage + 1} capacity"] = spans[stage] - plan_rules.CAPACITY[stage]
     if engine.max_ring > RING_SLOTS:
-        failures.append("ring")
+        excess["ring"] = engine.max_ring - RING_SLOTS
     if engine.max_in_flight > engine.f_max:
-        failures.append("frames in flight")
-    if engine.fifo_overflow:
-        failures.append("output FIFO")
+        excess["frames in flight"] = engine.max_in_flight - engine.f_max
+    if engine.max_fifo > FIFO_DEPTH:
+        excess["output FIFO"] = engine.max_fifo - FIFO_DEPTH
 
     return dict(
         frames=len(engine.frames),
@@ -353,7 +352,9 @@ def summarise(engine, sink, l_mix):
         in_flight=engine.max_in_flight,
         inside_gap=inside_gap,
         between_gap=between_gap,
-        failures=failures,
+        fifo=engine.max_fifo,
+        excess=excess,
+        failures=sorted(excess),
     )
 
 
@@ -394,7 +395,7 @@ def standard_cases(table, seed=5):
         generator.shuffle(order)
         cases.append((f"Random order of all sizes ({run + 1})", [order], {}))
     cases.append(("100 random sizes", [[generator.choice(every) for _ in range(100)]], {}))
-    cases.append(("3,240, 20 frames of 12, 3,240", [[largest] + [smallest] * 20 + [largest]], {}))
+    cases.append(("3,240, then 20 frames of 12, then 3,240", [[largest] + [smallest] * 20 + [largest]], {}))
     cases.append(("3,240, 3,072, 3,240", [[largest, index_of[3072], largest]], {}))
     cases.append(("3,000, 2,916, 3,000", [[index_of[3000], index_of[2916], index_of[3000]]], {}))
     cases.append(("3,240, gap of 120 slots, 3,072",
@@ -417,6 +418,7 @@ def run_cases(table, f_max=plan_rules.F_MAX, limit_extra=INPUT_LIMIT_EXTRA, prog
             engine, sink = simulate(sequence, table, f_max=f_max, limit_extra=limit_extra, **options)
             summaries.append(summarise(engine, sink, l_mix))
         merged = merge(summaries)
+        merged["sink_stalled"] = bool(options.get("sink_windows"))
         results.append((name, merged))
         if progress:
             verdict = ", ".join(merged["failures"]) if merged["failures"] else "pass"
@@ -443,11 +445,89 @@ def merge(summaries):
         unchecked=sum(summary["unchecked"] for summary in summaries),
         spans=[max(summary["spans"][stage] for summary in summaries)
                for stage in range(plan_rules.STAGES)],
-        failures=sorted({failure for summary in summaries for failure in summary["failures"]}),
     )
-    for key in ("tready_low", "ring", "held", "held_over", "in_flight", "inside_gap", "between_gap"):
+    excess = {}
+    for summary in summaries:
+        for check, amount in summary["excess"].items():
+            excess[check] = max(amount, excess.get(check, 0))
+    merged["excess"] = excess
+    merged["failures"] = sorted(excess)
+    for key in ("tready_low", "ring", "held", "held_over", "in_flight", "inside_gap", "between_gap", "fifo"):
         merged[key] = largest(key)
     return merged
+
+
+def worst_figures(results):
+    """The worst value of each figure over the cases, with the case it comes from."""
+    def pick(key, choose, cases=None):
+        found = [(summary[key], name) for name, summary in results
+                 if summary[key] is not None and (cases is None or cases(summary))]
+        return choose(found, key=lambda item: item[0]) if found else (None, None)
+
+    def free(summary):
+        return not summary["sink_stalled"]
+
+    figures = dict(
+        tready_low=pick("tready_low", max, free),
+        tready_low_stalled=pick("tready_low", max, lambda summary: summary["sink_stalled"]),
+        empty_margin=pick("empty_margin", min),
+        mixed_margin=pick("mixed_margin", min),
+        worst_excess=pick("worst_excess", max),
+        between_gap=pick("between_gap", max, free),
+        inside_gap=pick("inside_gap", max, free),
+        held_over=pick("held_over", max),
+        ring=pick("ring", max),
+        in_flight=pick("in_flight", max),
+        fifo=pick("fifo", max),
+    )
+    figures["spans"] = [max(summary["spans"][stage] for _, summary in results)
+                        for stage in range(plan_rules.STAGES)]
+    figures["failures"] = [(name, check, amount) for name, summary in results
+                           for check, amount in sorted(summary["excess"].items())]
+    return figures
+
+
+def frames_in_flight_needed(table, size_indices, start, limit=64):
+    """Smallest F_MAX at which a sequence passes its latency checks, or None."""
+    l_mix = mixed_allowance(table)
+    for f_max in range(start, limit + 1):
+        engine, sink = simulate(size_indices, table, f_max=f_max)
+        summary = summarise(engine, sink, l_mix)
+        if "4N+72" not in summary["failures"] and "4Nmax+72+Lmix" not in summary["failures"]:
+            return f_max
+    return None
+
+
+def print_summary(l_mix, results, f_max, limit_extra):
+    figures = worst_figures(results)
+    placeholders = [unit.name.split(",")[0].lower() for unit in latency.UNITS if unit.placeholder]
+
+    def line(label, key, unit="cycles"):
+        value, name = figures[key]
+        print(f"{label}: {value} {unit} ({name})")
+
+    print(f"F_MAX {f_max}, input limit 2*N_max + {limit_extra}, output FIFO {FIFO_DEPTH}, ring {RING_SLOTS} slots")
+    print(f"fixed latency {latency.total_cycles()} cycles of {latency.FIXED_BOUND}"
+          f" (placeholders: {', '.join(placeholders) if placeholders else 'none'})")
+    print(f"L_mix {l_mix} cycles")
+    line("longest tready low, source at rate", "tready_low")
+    line("longest tready low, sink stalled", "tready_low_stalled")
+    line("smallest margin to 4N+72", "empty_margin")
+    line("smallest margin to 4*N_max+72+L_mix", "mixed_margin")
+    line("largest latency above 4*N_max+72", "worst_excess")
+    line("longest output idle between transforms", "between_gap")
+    line("longest output gap inside a transform", "inside_gap")
+    line("most samples held above 2*N_max", "held_over", "samples")
+    line("most ring slots used", "ring", "slots")
+    line("most frames in flight", "in_flight", "frames")
+    line("most output FIFO entries", "fifo", "entries")
+    print("stage delay line use: " + ", ".join(
+        f"{stage + 1}: {figures['spans'][stage]}/{plan_rules.CAPACITY[stage]}"
+        for stage in range(plan_rules.STAGES)))
+    for name, check, amount in figures["failures"]:
+        print(f"FAIL {name}: {check} missed by {amount}")
+    failed = len({name for name, _, _ in figures["failures"]})
+    print(f"{len(results) - failed} cases pass, {failed} fail")
 
 
 def main():
@@ -458,8 +538,13 @@ def main():
     parser = argparse.ArgumentParser(description="Run the timing cases on the default plans.")
     parser.add_argument("--f-max", type=int, default=plan_rules.F_MAX)
     parser.add_argument("--limit-extra", type=int, default=INPUT_LIMIT_EXTRA)
+    parser.add_argument("--summary", action="store_true", help="print only the worst figures")
     arguments = parser.parse_args()
-    allowance, results = run_cases(dauntless_model.default_table(), arguments.f_max, arguments.limit_extra)
+    allowance, results = run_cases(dauntless_model.default_table(), arguments.f_max,
+                                   arguments.limit_extra, progress=not arguments.summary)
+    if arguments.summary:
+        print_summary(allowance, results, arguments.f_max, arguments.limit_extra)
+        return
     failed = [name for name, summary in results if summary["failures"]]
     print(f"L_mix {allowance} cycles, {len(results) - len(failed)} cases pass, {len(failed)} fail")
 

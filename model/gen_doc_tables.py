@@ -8,6 +8,7 @@ if __package__ in (None, ""):
 
 from model import cycle_model
 from model import dauntless_model
+from model import latency
 from model import plan_rules
 from model import plans
 
@@ -109,10 +110,81 @@ def stage_memory(table):
     return grid(header, rows)
 
 
+CHECK_UNITS = {
+    "4N+72": "cycles",
+    "4Nmax+72+Lmix": "cycles",
+    "tready": "cycles",
+    "gap in frame": "cycles",
+    "ring": "slots",
+    "frames in flight": "frames",
+    "output FIFO": "entries",
+}
+
+CHECK_NAMES = {
+    "4N+72": "the 4N + 72 bound",
+    "4Nmax+72+Lmix": "the 4·Nmax + 72 + Lmix bound",
+    "tready": "the 8-cycle limit on tready low",
+    "gap in frame": "the rule of no gap inside a transform",
+    "ring": "the ring size",
+    "frames in flight": "the frame limit",
+    "output FIFO": "the output FIFO depth",
+}
+
+
+def check_unit(check):
+    return CHECK_UNITS.get(check, "slots")
+
+
+def failure_text(table, results):
+    """Sentences that name each failed check and the amount it is missed by."""
+    index_of = {entry["n"]: index for index, entry in enumerate(table)}
+    cases = {name: sequences for name, sequences, _ in cycle_model.standard_cases(table)}
+    failed = [(name, summary) for name, summary in results if summary["failures"]]
+    if not failed:
+        return "Every case passes every check.\n\n"
+
+    count = "One case fails" if len(failed) == 1 else f"{len(failed)} cases fail"
+    sentences = [f"{count}, and the others pass every check."]
+    for name, summary in failed:
+        misses = [f"{CHECK_NAMES.get(check, check)} by {amount:,} {check_unit(check)}"
+                  for check, amount in sorted(summary["excess"].items())]
+        sentences.append(f"The case '{name}' misses " + " and ".join(misses) + ".")
+
+        # Try larger frame limits on a single-sequence latency failure
+        latency_failed = {"4N+72", "4Nmax+72+Lmix"} & set(summary["failures"])
+        if latency_failed and len(cases[name]) == 1 and not summary["sink_stalled"]:
+            needed = cycle_model.frames_in_flight_needed(table, cases[name][0], plan_rules.F_MAX + 1)
+            if needed is not None:
+                sentences.append(
+                    f"It passes with F_MAX = {needed}, so the frame limit is the cause. The frames held "
+                    "behind a larger one stay in flight, the reads stop at the limit, and the next "
+                    "large frame is read only after the frames ahead have left the output.")
+
+    # Show how the run of small frames between two large ones behaves
+    largest = index_of[max(index_of)]
+    smallest = index_of[min(index_of)]
+    l_mix = cycle_model.mixed_allowance(table)
+    outcome = {}
+    for count in list(range(1, plan_rules.F_MAX + 4)) + [270]:
+        engine, sink = cycle_model.simulate([largest] + [smallest] * count + [largest], table)
+        outcome[count] = cycle_model.summarise(engine, sink, l_mix)["mixed_margin"]
+    failing = [count for count, margin in outcome.items() if margin < 0]
+    if failing:
+        first = min(failing)
+        longest = ("the same amount" if outcome[270] == outcome[first]
+                   else f"{-outcome[270]:,} cycles")
+        sentences.append(
+            f"Between two frames of {max(index_of):,}, a run of up to {first - 1} frames of "
+            f"{min(index_of)} passes, while {first} frames miss by {-outcome[first]:,} cycles and "
+            f"270 frames by {longest}.")
+    return " ".join(sentences) + "\n\n"
+
+
 def timing_cases(table):
     l_mix, results = cycle_model.run_cases(table)
     rows = []
     for name, summary in results:
+        failures = [f"{check} by {amount}" for check, amount in sorted(summary["excess"].items())]
         rows.append([
             name,
             summary["frames"],
@@ -124,11 +196,11 @@ def timing_cases(table):
             summary["in_flight"],
             summary["inside_gap"],
             summary["between_gap"],
-            ", ".join(summary["failures"]) if summary["failures"] else "none",
+            ", ".join(failures) if failures else "none",
         ])
     header = ["Case", "Frames", "Input stall", "Margin 4N+72", "Margin 4Nmax+72+Lmix",
               "Held over 2Nmax", "Ring slots", "In flight", "Gap in frame",
-              "Gap between frames", "Failed checks"]
+              "Output idle between", "Failed checks"]
 
     spans = [max(summary["spans"][stage] for _, summary in results) for stage in range(plan_rules.STAGES)]
     stage_rows = [[stage + 1, spans[stage], plan_rules.CAPACITY[stage]] for stage in range(plan_rules.STAGES)]
@@ -140,17 +212,18 @@ def timing_cases(table):
         ["Input limit", f"2Nmax + {cycle_model.INPUT_LIMIT_EXTRA} samples"],
         ["Ring", f"{cycle_model.RING_SLOTS} slots"],
         ["Output FIFO", f"{cycle_model.FIFO_DEPTH} entries"],
-        ["Fixed latency, ring read and gain", f"{cycle_model.READ_LATENCY} slots"],
-        ["Fixed latency, stages 1 to 7",
-         " ".join(str(value) for value in cycle_model.STAGE_LATENCY) + " slots"],
-        ["Fixed latency, output stage", f"{cycle_model.OUTPUT_LATENCY} slots"],
+        ["Fixed latency, empty engine", f"{latency.total_cycles()} cycles (latency budget table)"],
         ["Lmix from the stage delays", f"{l_mix} cycles"],
         ["Largest latency measured above 4Nmax + 72", f"{worst_excess} cycles"],
     ]
     text = ("The cases run on the slot timing model with the parameters below. Stalls, "
-            "margins and gaps are in cycles. A gap counts the cycles beyond the two between "
-            "beats, and a gap between frames is counted only where the second frame is not "
-            "larger.\n\n")
+            "margins, gaps and idle times are in cycles. A gap counts the cycles beyond the two "
+            f"between beats. The input must not hold tready low for more than {cycle_model.TREADY_LIMIT} "
+            "cycles while the source offers a beat every two cycles and the sink is ready. "
+            "The output may idle between transforms while a transform is held behind a larger one, "
+            "so that idle time is a figure and not a check. It is counted only where the second "
+            "transform is not larger. A negative margin is a miss.\n\n")
+    text += failure_text(table, results)
     text += grid(["Parameter", "Value"], parameters)
     text += "\n"
     text += grid(header, rows)
@@ -159,15 +232,82 @@ def timing_cases(table):
     return text, l_mix, worst_excess
 
 
+def empty_engine_overhead(table):
+    """Latency minus 4(N - 1) of every size alone, in cycles, from the timing model."""
+    overheads = set()
+    for index, entry in enumerate(table):
+        engine, _ = cycle_model.simulate([index], table)
+        frame = engine.frames[0]
+        overheads.add(frame.first_valid - frame.first_accept - 4 * (entry["n"] - 1))
+    return overheads
+
+
+def latency_budget(table):
+    units = latency.UNITS
+    rows = []
+    for unit in units:
+        slots = "-" if unit.slots == 0 and unit.extra_cycles else unit.slots
+        if unit.extra_cycles and unit.slots:
+            slots = f"{unit.slots} + {unit.extra_cycles // 2}"
+        source = "Placeholder" if unit.placeholder else unit.source
+        rows.append([unit.name, slots, unit.cycles, unit.allowance, source])
+    total = latency.total_cycles()
+    allowance = sum(unit.allowance for unit in units)
+    rows.append(["Total", "", total, allowance, ""])
+    margin = latency.FIXED_BOUND - total
+
+    # Name the figures that do not come from a LATENCY constant
+    placeholders = [unit for unit in units if unit.placeholder]
+    borrowed = [unit for unit in units if not unit.placeholder and latency.REASONS.get(unit.name)]
+    notes = []
+    if placeholders:
+        names = " and the ".join(unit.name.split(",")[0].lower() for unit in placeholders)
+        modules = " and ".join(sorted({unit.module for unit in placeholders}))
+        notes.append(f"The figures of the {names} are placeholders of the timing model, because "
+                     f"{modules} define no LATENCY constant yet.")
+    if borrowed:
+        names = ", ".join(unit.name.lower() for unit in borrowed)
+        modules = " and ".join(sorted({unit.module for unit in borrowed}))
+        notes.append(f"The figures of {names} come from the constants of dft_pkg, because "
+                     f"{modules} does not define LATENCY yet.")
+    parts = latency.part_latencies()
+    if parts.get("dft_twiddle") is not None and parts.get("dft_butterfly") is not None:
+        notes.append(f"The figures of stages 2 to 7 include the twiddle unit ({parts['dft_twiddle']} slot) and "
+                     f"the butterfly ({parts['dft_butterfly']} cycles).")
+
+    overheads = empty_engine_overhead(table)
+    if overheads == {total}:
+        measured = (f"The timing model uses the same figures and measures a latency of exactly "
+                    f"4(N − 1) + {total} cycles for every size in an empty engine.")
+    else:
+        measured = ("The timing model measures 4(N − 1) plus "
+                    + ", ".join(str(value) for value in sorted(overheads))
+                    + f" cycles in an empty engine, which differs from the sum of {total} cycles.")
+
+    text = ("A transform that enters an empty engine spends 4(N − 1) cycles arriving and in the "
+            f"delay lines, and the bound of 4N + 72 leaves {latency.FIXED_BOUND} cycles for the "
+            "fixed latency of the units below. A slot is two cycles. The read starts once the "
+            f"descriptor is written, {latency.DESCRIPTOR_CYCLES} cycles after the last input beat, "
+            "and the output FIFO and port add one slot after the output stage. "
+            + " ".join(notes) + " " + measured
+            + " Rerun model/gen_doc_tables.py after a LATENCY constant changes in the RTL.\n\n")
+    text += grid(["Unit", "Slots", "Cycles", "Allowance (cycles)", "Source"], rows)
+    text += f"\nThe margin against the {latency.FIXED_BOUND} cycles is {margin} cycles.\n"
+    return text, total, margin
+
+
 def main():
     table = dauntless_model.default_table()
     text, worst = size_table(table)
     write("size_table.rst", text)
     write("stage_memory.rst", stage_memory(table))
+    text, total, margin = latency_budget(table)
+    write("latency_budget.rst", text)
     text, l_mix, worst_excess = timing_cases(table)
     write("timing_cases.rst", text)
     for width in WIDTHS:
         print(f"lowest SQNR at W = {width}: {worst[width][0]:.2f} dB (N = {worst[width][1]})")
+    print(f"fixed latency {total} cycles, margin {margin} cycles against {latency.FIXED_BOUND}")
     print(f"Lmix {l_mix} cycles, largest measured excess {worst_excess} cycles")
 
 

@@ -3,7 +3,7 @@
 STAGES = 7
 N_MIN = 12
 N_MAX = 3240
-F_MAX = 8
+F_MAX = 16
 SHIFT_MAX = 3
 
 # Keep the stage limits equal to those of rtl/dft_pkg.sv, which the commit check uses
@@ -14,6 +14,12 @@ WORD_SAMPLES = (1, 1, 1, 4, 4, 4, 12)
 MARGIN = (0, 0, 0, 64, 64, 64, 96)
 P_MIN = (1, 1, 1, 24, 24, 24, 48)
 H_MIN = (0, 0, 0, 12, 12, 12, 36)
+
+# Plan FIFO depths, equal to STAGE_PLAN_DEPTH of rtl/dft_pkg.sv. Each is the
+# most frames inside or ahead of the stage (2, 4 and 13 for stages 1 to 3,
+# after a frame of 1,500 followed by frames of 12), plus one, rounded up to a
+# power of two and capped at F_MAX.
+PLAN_DEPTH = (4, 8, 16, 16, 16, 16, 16)
 
 
 def transform_sizes():

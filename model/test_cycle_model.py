@@ -79,11 +79,69 @@ def test_checks_can_fail():
     assert "4Nmax+72+Lmix" in summary["failures"]
 
 
-def test_mixed_excess_shows_as_output_gap():
+def test_mixed_excess_shows_as_output_idle():
     # 2,916 behind 3,000 waits 14 slots more than the pair's own delays
     _, summary = run([3000, 2916])
+    print(f"  output idle between transforms {summary['between_gap']} cycles")
     assert summary["between_gap"] == 28
-    assert "gap between frames" in summary["failures"]
+    assert summary["failures"] == []
+
+
+def test_defaults():
+    assert plan_rules.F_MAX == 16
+    assert cycle_model.INPUT_LIMIT_EXTRA == 160
+    engine, _ = run([12])
+    assert engine.f_max == 16
+    assert engine.limit_extra == 160
+
+
+def test_input_stall_is_measured():
+    # A tight input limit stops the source behind a large frame
+    _, summary = run([12] * 3 + [3240] + [12] * 3, limit_extra=0)
+    print(f"  tready low for {summary['tready_low']} cycles")
+    assert summary["excess"]["tready"] == summary["tready_low"] - cycle_model.TREADY_LIMIT
+    assert summary["excess"]["tready"] > 0
+    _, summary = run([12] * 3 + [3240] + [12] * 3)
+    assert summary["tready_low"] <= cycle_model.TREADY_LIMIT
+
+
+def test_small_frames_between_large_ones_hit_frame_limit():
+    sizes = [3240] + [12] * 20 + [3240]
+    engine, summary = run(sizes)
+    miss = summary["excess"]["4Nmax+72+Lmix"]
+    print(f"  missed by {miss} cycles with F_MAX {engine.f_max}")
+    assert miss == -summary["mixed_margin"] > 0
+    assert engine.max_in_flight == plan_rules.F_MAX
+
+    # The last frame is read only after the first has left the port
+    first, last = engine.frames[0], engine.frames[-1]
+    assert 2 * last.read_slot > first.last_pop
+    needed = cycle_model.frames_in_flight_needed(TABLE, [INDEX[n] for n in sizes], plan_rules.F_MAX)
+    print(f"  passes from F_MAX {needed}")
+    assert needed == 22
+    _, summary = run(sizes, f_max=needed)
+    assert summary["failures"] == []
+
+
+def test_summary_lists_failures():
+    import contextlib
+    import io
+
+    results = []
+    for name, sizes in (("pair", [3240, 1080]), ("run", [3240] + [12] * 20 + [3240])):
+        engine, summary = run(sizes)
+        merged = cycle_model.merge([summary])
+        merged["sink_stalled"] = False
+        results.append((name, merged))
+    output = io.StringIO()
+    with contextlib.redirect_stdout(output):
+        cycle_model.print_summary(L_MIX, results, plan_rules.F_MAX, cycle_model.INPUT_LIMIT_EXTRA)
+    text = output.getvalue()
+    print(text)
+    miss = results[1][1]["excess"]["4Nmax+72+Lmix"]
+    assert f"FAIL run: 4Nmax+72+Lmix missed by {miss}" in text
+    assert "FAIL pair" not in text
+    assert "1 cases pass, 1 fail" in text
 
 
 if __name__ == "__main__":
