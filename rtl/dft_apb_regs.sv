@@ -31,6 +31,9 @@ module dft_apb_regs
   input  logic [15:0] snapshot_size_errors,
   input  logic [31:0] snapshot_frame_count,
   input  logic        snapshot_idle,
+  input  logic        snapshot_sat_event,
+  input  logic        snapshot_len_event,
+  input  logic        snapshot_size_event,
   input  logic        stop_ack,
   input  logic        reset_report,
   output logic        reset_ack,
@@ -100,10 +103,10 @@ module dft_apb_regs
   logic        len_sticky;
   logic        size_sticky;
   logic        snapshot_take;
-  logic        compare_pending;
-  logic [15:0] previous_sat_count;
-  logic [15:0] previous_len_errors;
-  logic [15:0] previous_size_errors;
+  logic        events_pending;
+  logic        sat_event;
+  logic        len_event;
+  logic        size_event;
 
   logic [11:0] plan_n;
   logic [2:0]  plan_k;
@@ -135,6 +138,9 @@ module dft_apb_regs
   logic        mapped;
   logic        decode_error;
   logic        wait_start;
+  logic        snapshot_word;
+  logic        read_wait;
+  logic        read_pending;
   logic [31:0] read_value;
   logic [31:0] table_word;
 
@@ -268,6 +274,15 @@ module dft_apb_regs
     end
   end
 
+  // Find the registers filled from snapshots
+  assign snapshot_word = ~twiddle_space & ~table_space &
+                         (word == WORD_STATUS || word == WORD_SAT_COUNT || word == WORD_ERR_COUNT || word == WORD_FRAME_COUNT);
+
+  // Hold reads of them until the first snapshot after presetn
+  // The copies clear with presetn while the core keeps counting, so a read
+  // before that snapshot would return values that the core never held.
+  assign read_wait = ~apb_pwrite & mapped & snapshot_word & ~snapshot_valid;
+
   // Decide the outcome of a write
   always_comb begin
     decode_error = ~mapped;
@@ -299,15 +314,24 @@ module dft_apb_regs
       read_data <= 32'd0;
       twiddle_pending <= 1'b0;
       twiddle_request <= 1'b0;
+      read_pending <= 1'b0;
     end else if (complete) begin
       decoded <= 1'b0;
       ready <= 1'b0;
     end else if (decode) begin
       decoded <= 1'b1;
-      ready <= ~wait_start;
+      ready <= ~wait_start & ~read_wait;
       error <= decode_error;
       read_data <= apb_pwrite || !mapped ? 32'd0 : read_value;
       twiddle_pending <= wait_start;
+      read_pending <= read_wait;
+    end else if (read_pending) begin
+      if (snapshot_valid) begin
+        // Read the first snapshot
+        read_pending <= 1'b0;
+        ready <= 1'b1;
+        read_data <= read_value;
+      end
     end else if (twiddle_pending) begin
       if (clk_reset_seen) begin
         // Give up when the core resets
@@ -484,29 +508,29 @@ module dft_apb_regs
     end
   end
 
-  // Keep the copies from before each snapshot
-  // The new copies are compared with these a cycle after the snapshot, so
-  // that data from the core clock domain only ever lands in the copies.
+  // Copy the event flags of each snapshot
+  // The flags set the sticky bits a cycle after the snapshot, so that data
+  // from the core clock domain only ever lands in these copies.
   always_ff @(posedge pclk) begin
-    if (!presetn_sync) begin
-      compare_pending <= 1'b0;
-    end else begin
-      compare_pending <= snapshot_take & snapshot_valid;
+    if (snapshot_take) begin
+      sat_event <= snapshot_sat_event;
+      len_event <= snapshot_len_event;
+      size_event <= snapshot_size_event;
     end
   end
 
   always_ff @(posedge pclk) begin
-    if (snapshot_take) begin
-      previous_sat_count <= sat_count;
-      previous_len_errors <= len_errors;
-      previous_size_errors <= size_errors;
+    if (!presetn_sync) begin
+      events_pending <= 1'b0;
+    end else begin
+      events_pending <= snapshot_take & snapshot_valid;
     end
   end
 
   // Set and clear the sticky bits
-  // A new count wins over a write of 1 in the same cycle. The first snapshot
-  // after presetn only loads the copies, because the counters were not
-  // followed while the APB domain was in reset.
+  // A new event wins over a write of 1 in the same cycle. The first snapshot
+  // after presetn only loads the copies, because its flags may hold events
+  // from before presetn.
   always_ff @(posedge pclk) begin
     if (!presetn_sync) begin
       sat_sticky <= 1'b0;
@@ -518,14 +542,14 @@ module dft_apb_regs
         len_sticky <= len_sticky & ~apb_pwdata[9];
         size_sticky <= size_sticky & ~apb_pwdata[10];
       end
-      if (compare_pending) begin
-        if (sat_count != previous_sat_count) begin
+      if (events_pending) begin
+        if (sat_event) begin
           sat_sticky <= 1'b1;
         end
-        if (len_errors != previous_len_errors) begin
+        if (len_event) begin
           len_sticky <= 1'b1;
         end
-        if (size_errors != previous_size_errors) begin
+        if (size_event) begin
           size_sticky <= 1'b1;
         end
       end

@@ -19,7 +19,9 @@ module dft_butterfly #(
 
   // Results come LATENCY cycles after in_valid and hold until the cycle
   // after the next in_valid, so a new set may follow every second cycle.
+  /* verilator lint_off UNUSEDPARAM */
   localparam int LATENCY = dft_pkg::BUTTERFLY_LATENCY;
+  /* verilator lint_on UNUSEDPARAM */
 
   // Sums of up to five inputs need W + 3 bits, and the rotated outputs of
   // radix 3 and 5 stay below 2^(W + 17) in magnitude.

@@ -17,6 +17,9 @@ module dft_core_ctrl (
   output logic [15:0] snapshot_size_errors,
   output logic [31:0] snapshot_frame_count,
   output logic        snapshot_idle,
+  output logic        snapshot_sat_event,
+  output logic        snapshot_len_event,
+  output logic        snapshot_size_event,
   output logic        stop_ack,
   output logic        reset_report,
   input  logic        reset_ack,
@@ -46,6 +49,9 @@ module dft_core_ctrl (
   logic [15:0] len_errors;
   logic [15:0] size_errors;
   logic [31:0] frame_count;
+  logic        sat_event;
+  logic        len_event;
+  logic        size_event;
 
   logic twiddle_start;
   logic snapshot_start;
@@ -153,6 +159,27 @@ module dft_core_ctrl (
     end
   end
 
+  // Flag events for the next snapshot
+  // The flags, not the counters, drive the sticky bits, because a saturated
+  // counter no longer changes and rst_n changes it with no event. An event in
+  // the cycle of a snapshot is not in its counts, so its flag waits for the
+  // next one.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sat_event <= 1'b0;
+      len_event <= 1'b0;
+      size_event <= 1'b0;
+    end else if (snapshot_start) begin
+      sat_event <= sat_frame;
+      len_event <= len_err;
+      size_event <= size_err;
+    end else begin
+      sat_event <= sat_event | sat_frame;
+      len_event <= len_event | len_err;
+      size_event <= size_event | size_err;
+    end
+  end
+
   // Answer a snapshot request
   // No request is answered before the APB domain has seen a core reset. Its
   // acknowledge synchroniser still holds the level from before the reset
@@ -179,6 +206,9 @@ module dft_core_ctrl (
       snapshot_size_errors <= size_errors;
       snapshot_frame_count <= frame_count;
       snapshot_idle <= no_samples_held & output_empty;
+      snapshot_sat_event <= sat_event;
+      snapshot_len_event <= len_event;
+      snapshot_size_event <= size_event;
     end
   end
 

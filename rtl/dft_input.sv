@@ -43,6 +43,9 @@ module dft_input (
   // accepted when the ring check drops s_axis_tready.
   localparam int RING_MARGIN = 16;
 
+  // Half the held samples allowed beyond 2 N_max
+  localparam int LIMIT_HALF_EXTRA = dft_pkg::INPUT_LIMIT_EXTRA / 2;
+
   function automatic logic [12:0] slot_step(input logic [12:0] slot, input logic [1:0] amount);
     logic [13:0] sum;
     sum = {1'b0, slot} + 14'(amount);
@@ -415,11 +418,11 @@ module dft_input (
     if (!rst_n) begin
       held <= 13'd0;
       largest_n <= 12'd0;
-      limit_half <= 12'd32;
+      limit_half <= 12'(LIMIT_HALF_EXTRA);
     end else begin
       held <= held + 13'(store) - 13'(beat_done) - (discard ? 13'(beats_kept) : 13'd0);
       largest_n <= largest_next;
-      limit_half <= largest_next + 12'd32;
+      limit_half <= largest_next + 12'(LIMIT_HALF_EXTRA);
     end
   end
 

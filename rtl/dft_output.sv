@@ -2,8 +2,9 @@
 
 module dft_output #(
   parameter int W = 16,
-  parameter int FRAME_IDS = 8,
-  parameter int SAT_SOURCES = 8
+  parameter int FRAME_IDS = dft_pkg::F_MAX,
+  parameter int SAT_SOURCES = dft_pkg::STAGES,
+  localparam int ID_W = $clog2(FRAME_IDS)
 ) (
   input  logic                               clk,
   input  logic                               rst_n,
@@ -19,10 +20,10 @@ module dft_output #(
   input  logic [9:0]                         desc_tag,
   input  logic [5:0]                         desc_exp,
   input  logic [11:0]                        desc_n,
-  input  logic [2:0]                         desc_id,
+  input  logic [ID_W-1:0]                    desc_id,
 
   input  logic [SAT_SOURCES-1:0]             sat_valid,
-  input  logic [SAT_SOURCES-1:0][2:0]        sat_id,
+  input  logic [SAT_SOURCES-1:0][ID_W-1:0]   sat_id,
 
   output logic [31:0]                        m_axis_tdata,
   output logic [15:0]                        m_axis_tuser,
@@ -38,8 +39,14 @@ module dft_output #(
 );
 
   localparam int DEPTH = 16;
-  localparam int ENTRY_W = 52;
-  localparam int DESC_W = 31;
+  localparam int ENTRY_W = 49 + ID_W;
+  localparam int DESC_W = 28 + ID_W;
+
+  // Slots from stage 7 to the port register. A sample reaches the port in the
+  // first cycle after its own slot.
+  /* verilator lint_off UNUSEDPARAM */
+  localparam int LATENCY = 0;
+  /* verilator lint_on UNUSEDPARAM */
 
   // Stop requesting slots while fewer than two entries are free. The sample in
   // the capture register and the one of the slot already granted when the
@@ -54,7 +61,7 @@ module dft_output #(
   logic [9:0]        head_tag;
   logic [5:0]        head_exp;
   logic [11:0]       head_n;
-  logic [2:0]        head_id;
+  logic [ID_W-1:0]   head_id;
 
   dft_plan_fifo #(
     .WIDTH(DESC_W),
@@ -110,14 +117,14 @@ module dft_output #(
   end
 
   // Track the current frame
-  logic [9:0]  frame_tag;
-  logic [5:0]  frame_exp;
-  logic [2:0]  frame_id;
-  logic [11:0] beats_left;
-  logic [11:0] beats_now;
-  logic [9:0]  beat_tag;
-  logic [5:0]  beat_exp;
-  logic [2:0]  beat_id;
+  logic [9:0]      frame_tag;
+  logic [5:0]      frame_exp;
+  logic [ID_W-1:0] frame_id;
+  logic [11:0]     beats_left;
+  logic [11:0]     beats_now;
+  logic [9:0]      beat_tag;
+  logic [5:0]      beat_exp;
+  logic [ID_W-1:0] beat_id;
 
   assign beats_now = in_first ? head_n : beats_left;
   assign beat_tag = in_first ? head_tag : frame_tag;
@@ -142,7 +149,7 @@ module dft_output #(
   logic               capture_valid;
   logic [ENTRY_W-1:0] capture_entry;
   logic               capture_clamped;
-  logic [2:0]         capture_id;
+  logic [ID_W-1:0]    capture_id;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -158,7 +165,7 @@ module dft_output #(
     end
   end
 
-  assign capture_id = capture_entry[ENTRY_W-1 -: 3];
+  assign capture_id = capture_entry[ENTRY_W-1 -: ID_W];
 
   // Output register and handshake
   logic               out_valid;
@@ -166,14 +173,14 @@ module dft_output #(
   logic               handshake;
   logic               load_out;
   logic               out_last;
-  logic [2:0]         out_id;
+  logic [ID_W-1:0]    out_id;
 
   assign m_axis_tvalid = out_valid & rst_n;
   assign m_axis_tdata = out_entry[31:0];
   assign m_axis_tuser = out_entry[47:32];
   assign m_axis_tlast = out_entry[48];
   assign out_last = out_entry[48];
-  assign out_id = out_entry[51:49];
+  assign out_id = out_entry[ENTRY_W-1 -: ID_W];
 
   assign handshake = m_axis_tvalid & m_axis_tready;
   assign load_out = ~out_valid | handshake;

@@ -63,4 +63,8 @@ module dft_plan_fifo #(
     end
   end
 
+  // Check for a lost entry
+  assert property (@(posedge clk) disable iff (!rst_n) !(push && full && !pop))
+    else $error("push into a full FIFO of depth %0d", DEPTH);
+
 endmodule

@@ -39,7 +39,7 @@ module dft_sequencer
   output logic [9:0]          desc_tag,
   output logic [5:0]          desc_exp,
   output logic [11:0]         desc_n,
-  output logic [2:0]          desc_id,
+  output logic [ID_W-1:0]     desc_id,
 
   output logic                plan_push,
   output plan_t               plan,
@@ -51,6 +51,12 @@ module dft_sequencer
 );
 
   localparam int RING_SLOTS = 7168;
+  localparam int FLIGHT_W = $clog2(F_MAX + 1);
+
+  // Slots from the slot that reads a sample to the slot in which stage 1 has it
+  /* verilator lint_off UNUSEDPARAM */
+  localparam int LATENCY = 2;
+  /* verilator lint_on UNUSEDPARAM */
 
   function automatic logic [12:0] ring_wrap(input logic [13:0] sum);
     return (sum >= 14'(RING_SLOTS)) ? 13'(sum - 14'(RING_SLOTS)) : sum[12:0];
@@ -312,40 +318,40 @@ module dft_sequencer
   // Start a frame
   // A frame starts once it is stored, its plan is ready, the previous read has
   // taken its last sample and fewer than F_MAX frames are in flight.
-  logic              reading;
-  logic              commit;
-  logic              last_commit;
-  logic [3:0]        in_flight;
-  logic [2:0]        frame_id;
-  logic [11:0]       read_left;
-  logic              read_first;
-  logic [12:0]       read_base;
-  logic [11:0]       read_offset;
-  logic [2:0]        digit [1:STAGES];
-  logic [2:0]        digit_top [1:STAGES];
-  logic              digit_full [1:STAGES];
-  logic signed [12:0] read_jump [1:STAGES];
-  logic [15:0]       read_gain;
-  logic [3:0]        read_s_norm;
+  logic                reading;
+  logic                commit;
+  logic                last_commit;
+  logic [FLIGHT_W-1:0] in_flight;
+  logic [ID_W-1:0]     frame_id;
+  logic [11:0]         read_left;
+  logic                read_first;
+  logic [12:0]         read_base;
+  logic [11:0]         read_offset;
+  logic [2:0]          digit [1:STAGES];
+  logic [2:0]          digit_top [1:STAGES];
+  logic                digit_full [1:STAGES];
+  logic signed [12:0]  read_jump [1:STAGES];
+  logic [15:0]         read_gain;
+  logic [3:0]          read_s_norm;
 
   assign commit = ~phase & slot_go & reading;
   assign last_commit = commit & (read_left == 12'd1);
-  assign start = next_ready & plan_ready & (in_flight < 4'(F_MAX)) & (~reading | last_commit);
+  assign start = next_ready & plan_ready & (in_flight < FLIGHT_W'(F_MAX)) & (~reading | last_commit);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      in_flight <= 4'd0;
-      frame_id <= 3'd0;
+      in_flight <= '0;
+      frame_id <= '0;
       following_slot <= 13'd0;
       release_slot <= 13'd0;
       plan_push <= 1'b0;
       desc_push <= 1'b0;
     end else begin
-      in_flight <= in_flight + 4'(start) - 4'(frame_done);
+      in_flight <= in_flight + FLIGHT_W'(start) - FLIGHT_W'(frame_done);
       plan_push <= start;
       desc_push <= start;
       if (start) begin
-        frame_id <= frame_id + 3'd1;
+        frame_id <= frame_id + 1'b1;
         following_slot <= ring_wrap(14'(next_first) + 14'(plan_n));
       end
       if (last_commit) begin
@@ -529,8 +535,10 @@ module dft_sequencer
   // always fits W bits and needs no clamp.
   localparam logic signed [32:0] ROUND_HALF = 33'sd1 <<< (31 - W);
 
+  /* verilator lint_off UNUSEDSIGNAL */
   logic signed [32:0] sum_re;
   logic signed [32:0] sum_im;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   assign sum_re = (33'(high_re) <<< 11) + (33'(middle_re) <<< 5) + 33'(low_re) + ROUND_HALF;
   assign sum_im = (33'(high_im) <<< 11) + (33'(middle_im) <<< 5) + 33'(low_im) + ROUND_HALF;
@@ -554,7 +562,7 @@ module dft_sequencer
   // Check the frame bookkeeping
   assert property (@(posedge clk) disable iff (!rst_n) !(take_head && head_start != following_slot))
     else $error("arriving frame does not follow the last one in the ring");
-  assert property (@(posedge clk) disable iff (!rst_n) !(in_flight == 4'd0 && frame_done))
+  assert property (@(posedge clk) disable iff (!rst_n) !(in_flight == '0 && frame_done))
     else $error("frame done with no frame in flight");
 
 endmodule

@@ -5,7 +5,9 @@ module dft_stage_flop #(
   parameter int STAGE = 1,
   parameter int CAPACITY = dft_pkg::STAGE_CAPACITY[STAGE],
   parameter int MAX_RADIX = dft_pkg::STAGE_MAX_RADIX[STAGE],
-  parameter bit HAS_TWIDDLE = (STAGE > 1)
+  parameter bit HAS_TWIDDLE = (STAGE > 1),
+  parameter int PLAN_DEPTH = dft_pkg::STAGE_PLAN_DEPTH[STAGE],
+  localparam int ID_W = dft_pkg::ID_W
 ) (
   input  logic                clk,
   input  logic                rst_n,
@@ -27,7 +29,7 @@ module dft_stage_flop #(
   input  logic [31:0]         plan_inv_q,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [11:0]         plan_n,
-  input  logic [2:0]          plan_id,
+  input  logic [ID_W-1:0]     plan_id,
 
   input  logic                in_valid,
   input  logic                in_first,
@@ -45,7 +47,7 @@ module dft_stage_flop #(
   input  logic [63:0]         tw_wdata,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic                sat_valid,
-  output logic [2:0]          sat_id
+  output logic [ID_W-1:0]     sat_id
 );
 
   // Sizes
@@ -137,12 +139,13 @@ module dft_stage_flop #(
   // Entries are pushed at read start and popped as the frame's first sample
   // reaches the stage input. The frame's own delay (r - 1) P is formed on
   // the way in.
-  localparam int PLAN_W = 3 + BLOCK_W + 2 + 12 + 3 + TAP_W + (HAS_TWIDDLE ? 32 : 0);
+  localparam int PLAN_W = 3 + BLOCK_W + 2 + 12 + ID_W + TAP_W + (HAS_TWIDDLE ? 32 : 0);
 
   logic [PLAN_W-1:0]  plan_push_data;
   logic [PLAN_W-1:0]  plan_head;
   /* verilator lint_off UNUSEDSIGNAL */
-  // The FIFO never fills, because at most F_MAX frames are in flight
+  // The FIFO never fills, because PLAN_DEPTH covers every frame inside or
+  // ahead of the stage
   logic               plan_empty;
   logic               plan_full;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -152,7 +155,7 @@ module dft_stage_flop #(
   logic [BLOCK_W-1:0] head_block;
   logic [1:0]         head_shift;
   logic [11:0]        head_n;
-  logic [2:0]         head_id;
+  logic [ID_W-1:0]    head_id;
   logic [TAP_W-1:0]   head_delay;
 
   assign arrival = slot_end & in_valid & in_first;
@@ -169,12 +172,12 @@ module dft_stage_flop #(
   assign head_block = plan_head[PLAN_W-4 -: BLOCK_W];
   assign head_shift = plan_head[PLAN_W-4-BLOCK_W -: 2];
   assign head_n = plan_head[PLAN_W-6-BLOCK_W -: 12];
-  assign head_id = plan_head[PLAN_W-18-BLOCK_W -: 3];
-  assign head_delay = plan_head[PLAN_W-21-BLOCK_W -: TAP_W];
+  assign head_id = plan_head[PLAN_W-18-BLOCK_W -: ID_W];
+  assign head_delay = plan_head[PLAN_W-18-ID_W-BLOCK_W -: TAP_W];
 
   dft_plan_fifo #(
     .WIDTH(PLAN_W),
-    .DEPTH(dft_pkg::F_MAX)
+    .DEPTH(PLAN_DEPTH)
   ) plan_fifo (
     .clk(clk),
     .rst_n(rst_n),
@@ -195,13 +198,13 @@ module dft_stage_flop #(
   logic [2:0]          entry_new_radix;
   logic [BLOCK_W-1:0]  entry_new_block;
   logic [1:0]          entry_new_shift;
-  logic [2:0]          entry_new_id;
+  logic [ID_W-1:0]     entry_new_id;
 
   if (HAS_TWIDDLE) begin : twiddled
     logic [2:0]         wait_radix;
     logic [BLOCK_W-1:0] wait_block;
     logic [1:0]         wait_shift;
-    logic [2:0]         wait_id;
+    logic [ID_W-1:0]    wait_id;
 
     dft_twiddle #(
       .W(W),
@@ -254,7 +257,7 @@ module dft_stage_flop #(
     logic [2:0]         next_radix;
     logic [BLOCK_W-1:0] next_block;
     logic [1:0]         next_shift;
-    logic [2:0]         next_id;
+    logic [ID_W-1:0]    next_id;
 
     assign entry_valid = in_valid;
     assign entry_first = in_first;
@@ -283,13 +286,13 @@ module dft_stage_flop #(
   logic [2:0]         frame_radix;
   logic [BLOCK_W-1:0] frame_block;
   logic [1:0]         frame_shift;
-  logic [2:0]         frame_id;
+  logic [ID_W-1:0]    frame_id;
   logic [BLOCK_W-1:0] element;
   logic [2:0]         block_index;
   logic [2:0]         now_radix;
   logic [BLOCK_W-1:0] now_block;
   logic [1:0]         now_shift;
-  logic [2:0]         now_id;
+  logic [ID_W-1:0]    now_id;
   logic [BLOCK_W-1:0] now_element;
   logic [2:0]         now_block_index;
   logic               sweep;
@@ -437,7 +440,7 @@ module dft_stage_flop #(
   logic               write_pending;
   logic [2:0]         write_radix;
   logic [BLOCK_W-1:0] write_block;
-  logic [2:0]         write_id;
+  logic [ID_W-1:0]    write_id;
   logic               held;
   logic               held_sat;
   logic signed [W-1:0] held_re [0:4];
@@ -586,7 +589,7 @@ module dft_stage_flop #(
 
   dft_plan_fifo #(
     .WIDTH(WINDOW_W),
-    .DEPTH(dft_pkg::F_MAX)
+    .DEPTH(PLAN_DEPTH)
   ) window_fifo (
     .clk(clk),
     .rst_n(rst_n),
@@ -656,9 +659,9 @@ module dft_stage_flop #(
   // the twiddle's is sent in the first cycle after the slot end and the
   // butterfly's in the second.
   logic       twiddle_clamped;
-  logic [2:0] twiddle_id;
+  logic [ID_W-1:0] twiddle_id;
   logic       butterfly_clamped;
-  logic [2:0] butterfly_id;
+  logic [ID_W-1:0] butterfly_id;
   logic [1:0] report_step;
 
   always_ff @(posedge clk) begin

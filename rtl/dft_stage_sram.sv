@@ -9,14 +9,19 @@ module dft_stage_sram #(
   parameter int MACROS = WORD_SAMPLES * 32 / MACRO_WIDTH,
   parameter int MAX_RADIX = dft_pkg::STAGE_MAX_RADIX[STAGE],
   parameter int P_MIN = dft_pkg::STAGE_P_MIN[STAGE],
-  parameter int H_MIN = 3 * WORD_SAMPLES,
-  parameter int CAPACITY = WORD_SAMPLES * DEPTH
+  parameter int H_MIN = dft_pkg::STAGE_H_MIN[STAGE],
+  parameter int CAPACITY = WORD_SAMPLES * DEPTH,
+  parameter int PLAN_DEPTH = dft_pkg::STAGE_PLAN_DEPTH[STAGE],
+  localparam int ID_W = dft_pkg::ID_W
 ) (
   input  logic                clk,
   input  logic                rst_n,
   input  logic                phase,
   input  logic                slot_end,
+  /* verilator lint_off UNUSEDSIGNAL */
+  // The stage has no clock gate
   input  logic                scan_en,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic                test_hold,
 
   input  logic                plan_push,
@@ -25,7 +30,7 @@ module dft_stage_sram #(
   input  logic [1:0]          plan_shift,
   input  logic [31:0]         plan_inv_q,
   input  logic [11:0]         plan_n,
-  input  logic [2:0]          plan_id,
+  input  logic [ID_W-1:0]     plan_id,
 
   input  logic                in_valid,
   input  logic                in_first,
@@ -40,7 +45,7 @@ module dft_stage_sram #(
   input  logic [7:0]          tw_addr,
   input  logic [63:0]         tw_wdata,
   output logic                sat_valid,
-  output logic [2:0]          sat_id
+  output logic [ID_W-1:0]     sat_id
 );
 
   localparam int WS = WORD_SAMPLES;
@@ -178,7 +183,7 @@ module dft_stage_sram #(
   endfunction
 
   // Plan FIFO
-  localparam int PLAN_W = 3 + 12 + 2 + 32 + 12 + 3;
+  localparam int PLAN_W = 3 + 12 + 2 + 32 + 12 + ID_W;
 
   logic [PLAN_W-1:0] plan_head;
   logic              plan_empty;
@@ -188,14 +193,14 @@ module dft_stage_sram #(
   logic [1:0]        head_shift;
   logic [31:0]       head_inv_q;
   logic [11:0]       head_n;
-  logic [2:0]        head_id;
+  logic [ID_W-1:0]   head_id;
   logic              take;
 
   assign take = slot_end & in_valid & in_first;
 
   dft_plan_fifo #(
     .WIDTH(PLAN_W),
-    .DEPTH(dft_pkg::F_MAX)
+    .DEPTH(PLAN_DEPTH)
   ) u_plan_fifo (
     .clk      (clk),
     .rst_n    (rst_n),
@@ -233,20 +238,20 @@ module dft_stage_sram #(
   end
 
   // Track the input frame
-  logic [2:0]  frame_radix;
-  logic [11:0] frame_p;
-  logic [1:0]  frame_shift;
-  logic [11:0] frame_n;
-  logic [2:0]  frame_id;
-  logic [11:0] element;
-  logic [2:0]  block;
-  logic [2:0]  sample_radix;
-  logic [11:0] sample_p;
-  logic [1:0]  sample_shift;
-  logic [2:0]  sample_id;
-  logic [11:0] sample_element;
-  logic [2:0]  sample_block;
-  logic        sample_sweep;
+  logic [2:0]      frame_radix;
+  logic [11:0]     frame_p;
+  logic [1:0]      frame_shift;
+  logic [11:0]     frame_n;
+  logic [ID_W-1:0] frame_id;
+  logic [11:0]     element;
+  logic [2:0]      block;
+  logic [2:0]      sample_radix;
+  logic [11:0]     sample_p;
+  logic [1:0]      sample_shift;
+  logic [ID_W-1:0] sample_id;
+  logic [11:0]     sample_element;
+  logic [2:0]      sample_block;
+  logic            sample_sweep;
 
   assign sample_radix = in_first ? head_radix : frame_radix;
   assign sample_p = in_first ? head_p : frame_p;
@@ -322,7 +327,7 @@ module dft_stage_sram #(
   logic [MAX_RADIX-1:0]    pipe_tail [1:PIPE];
   logic [2:0]              pipe_radix [1:PIPE];
   logic [1:0]              pipe_shift [1:PIPE];
-  logic [2:0]              pipe_id [1:PIPE];
+  logic [ID_W-1:0]         pipe_id [1:PIPE];
   logic [ADDR_W-1:0]       pipe_word [1:PIPE];
   logic [LANE_INDEX_W-1:0] pipe_lane [1:PIPE];
 
@@ -554,9 +559,11 @@ module dft_stage_sram #(
       .lane_word    (stream_lane_word[stream]),
       .lane_index   (stream_lane_index[stream]),
       .lane_loaded  (stream_lane_loaded[stream]),
+      /* verilator lint_off PINCONNECTEMPTY */
       .consuming    (),
       .consume_word (),
       .consume_lane ()
+      /* verilator lint_on PINCONNECTEMPTY */
     );
   end
 
@@ -807,9 +814,11 @@ module dft_stage_sram #(
     .gather_dirty (in_gather_dirty),
     .gather_word  (in_gather_word),
     .gather_lanes (in_gather_lanes),
+    /* verilator lint_off PINCONNECTEMPTY */
     .pending_valid(),
     .pending_word (),
     .pending_lanes()
+    /* verilator lint_on PINCONNECTEMPTY */
   );
 
   // Butterfly write channels
@@ -866,14 +875,18 @@ module dft_stage_sram #(
   // its first words while the other still drains the frame before. The
   // records are read at two places: where channels are set up, in arrival
   // order, and where the output starts each frame.
-  localparam int RECORDS = dft_pkg::F_MAX;
+  localparam int RECORDS = PLAN_DEPTH;
   localparam int RECORD_INDEX_W = $clog2(RECORDS);
+
+  if (RECORDS != (1 << RECORD_INDEX_W)) begin : g_bad_records
+    $error("PLAN_DEPTH %0d is not a power of two", RECORDS);
+  end
 
   typedef struct packed {
     logic [TIME_W-1:0]       start;
     logic [11:0]             n;
     logic [1:0]              mode;
-    logic [2:0]              id;
+    logic [ID_W-1:0]         id;
     logic                    channel;
     logic [ADDR_W-1:0]       word;
     logic [LANE_INDEX_W-1:0] lane;
@@ -885,7 +898,10 @@ module dft_stage_sram #(
   logic [RECORD_INDEX_W-1:0] record_emit;
   logic [RECORD_INDEX_W:0]   records_stored;
   logic [RECORD_INDEX_W:0]   records_waiting;
+  /* verilator lint_off UNUSEDSIGNAL */
+  // Channel setup needs no frame id
   record_t                   setup_record;
+  /* verilator lint_on UNUSEDSIGNAL */
   record_t                   emit_record;
   logic                      next_channel;
   logic                      memory_frame;
@@ -1009,14 +1025,14 @@ module dft_stage_sram #(
   // In a frame that is not held, block 0 leaves in the slot after its sweep
   // leaves the butterfly, so a sweep of the same frame at the butterfly
   // output marks the samples that bypass memory.
-  logic [11:0] emit_left;
-  logic [1:0]  emit_mode;
-  logic [2:0]  emit_id;
-  logic        emit_channel;
-  logic [1:0]  next_mode;
-  logic [2:0]  next_id;
-  logic        next_direct;
-  logic        next_channel_select;
+  logic [11:0]     emit_left;
+  logic [1:0]      emit_mode;
+  logic [ID_W-1:0] emit_id;
+  logic            emit_channel;
+  logic [1:0]      next_mode;
+  logic [ID_W-1:0] next_id;
+  logic            next_direct;
+  logic            next_channel_select;
 
   assign begin_frame = (emit_left == '0) & (records_stored != '0) & (emit_record.start == now + TIME_W'(1));
   assign next_mode = begin_frame ? emit_record.mode : emit_mode;
@@ -1118,10 +1134,10 @@ module dft_stage_sram #(
     .rdata    (read_data)
   );
 
-`ifndef SYNTHESIS
   // Checks of the schedule
-  // These run in simulation only. A lane counts as pending while a write
-  // channel holds it in its gather, its input or its pending word.
+  // Synthesis passes over the assertions and drops the registers that only
+  // they read. A lane counts as pending while a write channel holds it in its
+  // gather, its input or its pending word.
   function automatic int linear(input logic [ADDR_W-1:0] word, input logic [LANE_INDEX_W-1:0] lane);
     return int'(word) * WS + int'(lane);
   endfunction
@@ -1222,7 +1238,9 @@ module dft_stage_sram #(
             else $error("stage %0d: output channel %0d configured too late", STAGE, channel);
         end
       end
-      if (begin_frame) begin
+      // A frame that bypasses memory altogether may leave in the slot that
+      // skips its setup, since it needs no channel.
+      if (begin_frame && emit_record.mode != MODE_DIRECT_ALL) begin
         assert (records_waiting < records_stored)
           else $error("stage %0d: frame leaves before its channel is set up", STAGE);
       end
@@ -1270,8 +1288,8 @@ module dft_stage_sram #(
   end
 
   // No output lane used before its pending write, and from the right address
+  // The record of a frame holds the ring position of its first sample.
   logic channel_hazard [2];
-  int   arrival_queue [$];
   int   emit_address;
 
   always_ff @(posedge clk) begin
@@ -1284,16 +1302,11 @@ module dft_stage_sram #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      arrival_queue.delete();
-    end else if (slot_end) begin
+    if (rst_n && slot_end) begin
       int address;
-      if (arrival) begin
-        arrival_queue.push_back(linear(arrival_word, arrival_lane));
-      end
       address = emit_address;
       if (begin_frame) begin
-        address = arrival_queue.pop_front();
+        address = linear(emit_record.word, emit_record.lane);
         emit_address <= address;
       end else if (emit_left != '0) begin
         address = (emit_address + 1) % CAPACITY;
@@ -1309,6 +1322,5 @@ module dft_stage_sram #(
       end
     end
   end
-`endif
 
 endmodule

@@ -114,7 +114,6 @@ module dft_stage_sram_writer #(
     assign write_lanes = pending_lanes;
   end
 
-`ifndef SYNTHESIS
   // No complete word lost
   always_ff @(posedge clk) begin
     if (rst_n && slot_end && completing && complete_lanes != '0) begin
@@ -125,6 +124,5 @@ module dft_stage_sram_writer #(
       end
     end
   end
-`endif
 
 endmodule

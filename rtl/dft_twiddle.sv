@@ -25,7 +25,9 @@ module dft_twiddle #(
   output logic                sat
 );
 
+  /* verilator lint_off UNUSEDPARAM */
   localparam int LATENCY = dft_pkg::TWIDDLE_LATENCY;
+  /* verilator lint_on UNUSEDPARAM */
 
   localparam logic signed [15:0] DIAGONAL = 16'sd11585;
   localparam int PRODUCT_W = W + 17;

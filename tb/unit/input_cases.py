@@ -191,7 +191,7 @@ def input_cases(args):
         writer.good_frame(rng, 3, fixed_gap(1))
     writer.stimulus.append(record(OP_DRAIN, 0))
 
-    # Held samples reach 2 N_max + 64 with the sink held, which the bench
+    # Held samples reach 2 N_max + 160 with the sink held, which the bench
     # checks and then releases
     writer.stimulus.append(mode(hold=1, delay=40))
     for frame in range(4):
@@ -199,7 +199,30 @@ def input_cases(args):
     writer.stimulus.append(mode(hold=0, delay=40))
     writer.stimulus.append(record(OP_DRAIN, 0))
 
-    # Eight frames in flight at most
+    # Transforms of 10,000 beats that are dropped, one with a size index of 53
+    # and one of 12 samples without tlast, between frames of 300 with the sink
+    # held. Their beats must not count towards the limit, which the bench
+    # checks when the frames of 300 stop the input.
+    writer.stimulus.append(mode(hold=1, delay=40))
+    writer.good_frame(rng, 15, fixed_gap(0))
+    writer.bad_frame(rng, 53, 10000, fixed_gap(0))
+    writer.bad_frame(rng, 0, 10000, fixed_gap(0))
+    for frame in range(3):
+        writer.good_frame(rng, 15, fixed_gap(0))
+    writer.stimulus.append(mode(hold=0, delay=40))
+    writer.stimulus.append(record(OP_DRAIN, 0))
+
+    # Descriptors in every lane of a word. Frames of different sizes queue in
+    # the ring behind a long one, so the sequencer fetches each descriptor
+    # from the ring. A frame takes N + 1 slots, so each descriptor sits one
+    # lane after the one before.
+    writer.stimulus.append(mode(delay=40))
+    writer.good_frame(rng, 40, fixed_gap(0))
+    for size_index in (3, 7, 1, 12, 5, 9, 2, 4):
+        writer.good_frame(rng, size_index, fixed_gap(0))
+    writer.stimulus.append(record(OP_DRAIN, 0))
+
+    # F_MAX frames in flight at most
     writer.stimulus.append(mode(hold=1, delay=40))
     writer.good_frame(rng, sizes - 1, fixed_gap(0))
     for frame in range(30):
@@ -264,7 +287,7 @@ def sequencer_cases(args):
               drop=rng.random() < 0.1)
     writer.stimulus.append(record(OP_DRAIN, 0))
 
-    # Eight frames in flight at most
+    # F_MAX frames in flight at most
     writer.stimulus.append(mode(hold=1, delay=30, fetch_percent=70))
     frame(sizes - 1, 0, 0)
     for count in range(20):

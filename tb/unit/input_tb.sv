@@ -98,7 +98,7 @@ module input_tb #(
   logic [9:0]   desc_tag;
   logic [5:0]   desc_exp;
   logic [11:0]  desc_n;
-  logic [2:0]   desc_id;
+  logic [ID_W-1:0] desc_id;
   logic         plan_push;
   plan_t        plan;
   logic         out_valid;
@@ -240,9 +240,13 @@ module input_tb #(
   longint      last_accept_cycle = 0;
   longint      frame_last_beat [$];
   int          frames_sent = 0;
+  bit          store_check = 1'b0;
+  bit          store_expected = 1'b0;
+  bit          beat_kept = 1'b0;
+  int          dropped_beats = 0;
 
   function automatic int limit_model();
-    return 2 * largest_model + 64;
+    return 2 * largest_model + INPUT_LIMIT_EXTRA;
   endfunction
 
   always @(posedge clk) begin
@@ -251,10 +255,21 @@ module input_tb #(
 
     if (!rst_n) begin
       reset_quiet = 3;
+      store_check = 1'b0;
     end else begin
       if (reset_quiet > 0) begin
         reset_quiet--;
       end
+
+      // Only kept beats reach the ring, in the cycle after they are accepted
+      if (store_check && dut_input.store && !store_expected) begin
+        fail("input unit stored a beat that the port model drops");
+      end
+      if (store_check && !dut_input.store && store_expected) begin
+        fail("input unit dropped a beat that the port model keeps");
+      end
+      store_check = 1'b0;
+      beat_kept = 1'b0;
 
       // tready only while enabled or inside a transform
       if (s_axis_tready && !enable_before && !open_before) begin
@@ -293,11 +308,13 @@ module input_tb #(
               port_left = table_words[size][11:0] - 1;
               port_kept = 1;
               held_model++;
+              beat_kept = 1'b1;
             end
           end
           PORT_KEEP: begin
             if (s_axis_tlast && port_left == 1) begin
               held_model++;
+              beat_kept = 1'b1;
               port_state = PORT_BETWEEN;
               frame_last_beat.push_back(cycle);
               frames_sent++;
@@ -307,6 +324,7 @@ module input_tb #(
               port_state = s_axis_tlast ? PORT_BETWEEN : PORT_DROP;
             end else begin
               held_model++;
+              beat_kept = 1'b1;
               port_kept++;
               port_left--;
             end
@@ -317,6 +335,11 @@ module input_tb #(
             end
           end
         endcase
+        store_check = 1'b1;
+        store_expected = beat_kept;
+        if (!beat_kept) begin
+          dropped_beats++;
+        end
       end
 
       if (beat_done) begin
@@ -437,7 +460,7 @@ module input_tb #(
           fail($sformatf("frame %0d descriptor n %0d tag %0d exp %0d, expected %0d %0d %0d", desc_frame,
                          desc_n, desc_tag, $signed(desc_exp), head[11:0], head[21:12], $signed(head[27:22])));
         end
-        if (desc_id != 3'(desc_frame - epoch_first)) begin
+        if (desc_id != ID_W'(desc_frame - epoch_first)) begin
           fail($sformatf("frame %0d has id %0d", desc_frame, desc_id));
         end
         if (!plan_push || plan.n != head[11:0] || plan.id != desc_id) begin
@@ -509,6 +532,19 @@ module input_tb #(
       end else if (stream_left != 0) begin
         fail("bubble inside a frame");
       end
+    end
+  end
+
+  // Count the lanes of descriptor rewrites and fetches
+  int rewrite_lanes [4] = '{default: 0};
+  int fetch_lanes [4] = '{default: 0};
+
+  always @(posedge clk) begin
+    if (rst_n && dut_input.end_ok) begin
+      rewrite_lanes[dut_input.frame_start[1:0]]++;
+    end
+    if (rst_n && fetch_grant) begin
+      fetch_lanes[fetch_slot[1:0]]++;
     end
   end
 
@@ -684,14 +720,23 @@ module input_tb #(
       fail($sformatf("errors seen: length %0d size %0d, expected %0d %0d", len_errors_seen, size_errors_seen,
                      len_errors_model, size_errors_model));
     end
-    if (hold_checks == 0) begin
-      fail("the held-sample limit was never reached");
+    if (hold_checks < 2) begin
+      fail($sformatf("the held-sample limit was reached %0d times", hold_checks));
     end
     if (in_flight_max != F_MAX) begin
       fail($sformatf("at most %0d frames were in flight", in_flight_max));
     end
     if (ring_wraps < 2) begin
       fail($sformatf("the ring wrapped %0d times", ring_wraps));
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      if (rewrite_lanes[lane] == 0 || fetch_lanes[lane] == 0) begin
+        fail($sformatf("descriptors in lane %0d: %0d rewritten, %0d fetched", lane, rewrite_lanes[lane],
+                       fetch_lanes[lane]));
+      end
+    end
+    if (dropped_beats < 20000) begin
+      fail($sformatf("only %0d beats of dropped transforms were offered", dropped_beats));
     end
     if (latency_count == 0 || latency_max > 8) begin
       fail($sformatf("latency from the last beat to stage 1 is %0d..%0d cycles", latency_min, latency_max));
@@ -703,6 +748,9 @@ module input_tb #(
              latency_max, latency_count);
     $display("ring wraps %0d, limit checks %0d, most frames in flight %0d, longest unexplained tready low %0d",
              ring_wraps, hold_checks, in_flight_max, low_run_max);
+    $display("dropped beats %0d, descriptor lanes rewritten %0d %0d %0d %0d, fetched %0d %0d %0d %0d",
+             dropped_beats, rewrite_lanes[0], rewrite_lanes[1], rewrite_lanes[2], rewrite_lanes[3],
+             fetch_lanes[0], fetch_lanes[1], fetch_lanes[2], fetch_lanes[3]);
     if (errors == 0) begin
       $display("PASS");
     end else begin

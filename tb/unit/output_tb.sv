@@ -6,7 +6,7 @@ module output_tb #(
   parameter int W = 16
 );
 
-  localparam int FRAME_IDS = 8;
+  localparam int FRAME_IDS = dft_pkg::F_MAX;
   localparam int SOURCES = 8;
   localparam int DEPTH = 16;
 
@@ -24,9 +24,9 @@ module output_tb #(
   logic [9:0]                desc_tag = '0;
   logic [5:0]                desc_exp = '0;
   logic [11:0]               desc_n = '0;
-  logic [2:0]                desc_id = '0;
+  logic [dft_pkg::ID_W-1:0]  desc_id = '0;
   logic [SOURCES-1:0]        sat_valid = '0;
-  logic [SOURCES-1:0][2:0]   sat_id = '0;
+  logic [SOURCES-1:0][dft_pkg::ID_W-1:0] sat_id = '0;
 
   // Sink and pipe control
   logic [31:0] m_axis_tdata;
@@ -208,7 +208,7 @@ module output_tb #(
     desc_tag <= 10'(tag);
     desc_exp <= 6'(exponent);
     desc_n <= 12'(n);
-    desc_id <= 3'(frame_id[frame]);
+    desc_id <= dft_pkg::ID_W'(frame_id[frame]);
 
     // Keep the first sample behind the descriptor push
     if (items.size() < 2 && gap < 2) begin
@@ -305,7 +305,7 @@ module output_tb #(
           int frame;
           frame = open_frames[$urandom_range(0, open_frames.size() - 1)];
           sat_valid[source] <= 1'b1;
-          sat_id[source] <= 3'(frame_id[frame]);
+          sat_id[source] <= dft_pkg::ID_W'(frame_id[frame]);
           frame_sat[frame] = 1'b1;
         end
       end

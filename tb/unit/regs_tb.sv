@@ -26,6 +26,8 @@ module regs_tb;
   localparam logic [11:0] ADDR_TABLE = 12'h400;
   localparam logic [11:0] ADDR_TWIDDLE = 12'h800;
 
+  localparam logic [11:0] SNAPSHOT_ADDRESSES [4] = '{ADDR_SAT_COUNT, ADDR_ERR_COUNT, ADDR_FRAME_COUNT, ADDR_STATUS};
+
   localparam logic [11:0] UNMAPPED [14] = '{12'h030, 12'h034, 12'h100, 12'h3fc, 12'h40c, 12'h41c, 12'h750,
                                             12'h754, 12'h7fc, 12'h001, 12'h005, 12'h006, 12'h403, 12'h802};
 
@@ -98,6 +100,9 @@ module regs_tb;
   logic [15:0] snapshot_size_errors;
   logic [31:0] snapshot_frame_count;
   logic        snapshot_idle;
+  logic        snapshot_sat_event;
+  logic        snapshot_len_event;
+  logic        snapshot_size_event;
   logic        stop_ack;
   logic        reset_report;
   logic        reset_ack;
@@ -165,6 +170,9 @@ module regs_tb;
     .snapshot_size_errors(snapshot_size_errors),
     .snapshot_frame_count(snapshot_frame_count),
     .snapshot_idle(snapshot_idle),
+    .snapshot_sat_event(snapshot_sat_event),
+    .snapshot_len_event(snapshot_len_event),
+    .snapshot_size_event(snapshot_size_event),
     .stop_ack(stop_ack),
     .reset_report(reset_report),
     .reset_ack(reset_ack),
@@ -202,6 +210,9 @@ module regs_tb;
     .snapshot_size_errors(snapshot_size_errors),
     .snapshot_frame_count(snapshot_frame_count),
     .snapshot_idle(snapshot_idle),
+    .snapshot_sat_event(snapshot_sat_event),
+    .snapshot_len_event(snapshot_len_event),
+    .snapshot_size_event(snapshot_size_event),
     .stop_ack(stop_ack),
     .reset_report(reset_report),
     .reset_ack(reset_ack),
@@ -409,7 +420,7 @@ module regs_tb;
   realtime sat_clear_time = 0;
 
   always @(posedge pclk) begin
-    if (regs.compare_pending && presetn_sync && regs.sat_count != regs.previous_sat_count) begin
+    if (regs.events_pending && presetn_sync && regs.sat_event) begin
       sat_set_time = $realtime;
     end
     if (regs.write_done && apb_paddr == ADDR_STATUS && apb_pwdata[8]) begin
@@ -592,6 +603,71 @@ module regs_tb;
     word = table_rdata;
   endtask
 
+  // Pulse several event kinds side by side
+  task automatic pulse_events(input int saturated, input int length, input int size, input int frames);
+    for (int index = 0; index < saturated || index < length || index < size || index < frames; index++) begin
+      @(negedge clk);
+      sat_frame = index < saturated;
+      len_err = index < length;
+      size_err = index < size;
+      frame_done = index < frames;
+      @(negedge clk);
+      sat_frame = 1'b0;
+      len_err = 1'b0;
+      size_err = 1'b0;
+      frame_done = 1'b0;
+    end
+  endtask
+
+  task automatic pulse_random_event();
+    case ($urandom_range(0, 3))
+      0: pulse_clk(sat_frame, 1);
+      1: pulse_clk(len_err, 1);
+      2: pulse_clk(size_err, 1);
+      default: pulse_clk(frame_done, 1);
+    endcase
+  endtask
+
+  // Start a read at once, without waiting for a falling edge
+  task automatic read_now(input logic [11:0] addr, output logic [31:0] read_data, output logic error);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = addr;
+    @(negedge pclk);
+    apb_penable = 1'b1;
+    finish_access(read_data, error, last_waits);
+  endtask
+
+  // Check a value read from a register filled by snapshots
+  // The stand-in engine holds nothing in these cases, so IDLE must read 1.
+  task automatic check_snapshot_read(input logic [11:0] addr, input logic [31:0] value, input logic error,
+                                     input string what);
+    check(!error, $sformatf("%s: read of %h failed", what, addr));
+    case (addr)
+      ADDR_SAT_COUNT: check_fresh(0, int'(value[15:0]), {what, ": SAT_COUNT"});
+      ADDR_ERR_COUNT: begin
+        check_fresh(1, int'(value[15:0]), {what, ": ERR_COUNT length errors"});
+        check_fresh(2, int'(value[31:16]), {what, ": ERR_COUNT size errors"});
+      end
+      ADDR_FRAME_COUNT: check_fresh(3, int'(value), {what, ": FRAME_COUNT"});
+      default: check(value[2:1] == 2'b01, $sformatf("%s: STATUS read %h with the core idle and out of reset", what, value));
+    endcase
+  endtask
+
+  // Raise random events while asked
+  bit traffic_running = 1'b0;
+
+  initial begin
+    forever begin
+      wait (traffic_running);
+      repeat ($urandom_range(1, 20)) @(negedge clk);
+      if (traffic_running) begin
+        pulse_random_event();
+      end
+    end
+  end
+
   // Tests
   logic [31:0] pairs [512];
   logic [31:0] data;
@@ -605,6 +681,7 @@ module regs_tb;
   realtime     start_time;
   int          cycles;
   int          coincident;
+  logic [11:0] first_address;
 
   initial begin
     wrong_expectation = $test$plusargs("wrong_expectation");
@@ -892,23 +969,15 @@ module regs_tb;
       begin
         for (int event_index = 0; event_index < 400; event_index++) begin
           repeat ($urandom_range(1, 40)) @(negedge clk);
-          case ($urandom_range(0, 3))
-            0: pulse_clk(sat_frame, 1);
-            1: pulse_clk(len_err, 1);
-            2: pulse_clk(size_err, 1);
-            default: pulse_clk(frame_done, 1);
-          endcase
+          pulse_random_event();
         end
       end
       begin
         for (int poll = 0; poll < 1500; poll++) begin
-          apb_read(ADDR_SAT_COUNT, data, error);
-          check_fresh(0, int'(data[15:0]), "SAT_COUNT");
-          apb_read(ADDR_ERR_COUNT, data, error);
-          check_fresh(1, int'(data[15:0]), "ERR_COUNT length errors");
-          check_fresh(2, int'(data[31:16]), "ERR_COUNT size errors");
-          apb_read(ADDR_FRAME_COUNT, data, error);
-          check_fresh(3, int'(data), "FRAME_COUNT");
+          foreach (SNAPSHOT_ADDRESSES[index]) begin
+            apb_read(SNAPSHOT_ADDRESSES[index], data, error);
+            check_snapshot_read(SNAPSHOT_ADDRESSES[index], data, error, "polling");
+          end
         end
       end
     join
@@ -936,7 +1005,7 @@ module regs_tb;
       if (sat_set_time == sat_clear_time) begin
         coincident++;
       end
-      check(sat_set_time > 0, "the pulse gave no snapshot with a new count");
+      check(sat_set_time > 0, "no snapshot carried the event");
       check(data[8] == (sat_set_time >= sat_clear_time),
             $sformatf("SAT reads %0d with the snapshot at %0t and the clear at %0t", data[8], sat_set_time, sat_clear_time));
     end
@@ -1140,14 +1209,122 @@ module regs_tb;
       check_entry(30, $sformatf("restored by a short rst_n at phase %0d", phase));
     end
 
-    // Count to saturation
-    $display("counters: saturation");
-    @(negedge clk);
-    len_err = 1'b1;
-    repeat (65540) @(negedge clk);
-    len_err = 1'b0;
+    // Clear the counters with rst_n and no event
+    $display("rst_n alone: cleared counters set no sticky bit");
+    for (int trial = 0; trial < 8; trial++) begin
+      pulse_events(5, 5, 5, 0);
+      repeat (20) @(posedge pclk);
+      write_ok(ADDR_STATUS, 32'h0000_0700);
+      expect_read(ADDR_STATUS, 32'h0000_0003, $sformatf("STATUS before rst_n, trial %0d", trial));
+      expect_read(ADDR_ERR_COUNT, {16'(count_value[2]), 16'(count_value[1])},
+                  $sformatf("ERR_COUNT before rst_n, trial %0d", trial));
+
+      // Pulse rst_n, short or long, at a varied phase
+      @(posedge pclk);
+      repeat (trial) @(negedge clk);
+      rst_n = 1'b0;
+      repeat (trial % 2 == 0 ? 2 : 40) @(negedge clk);
+      rst_n = 1'b1;
+
+      // Raise a length error in the first cycle after release
+      if (trial >= 4) begin
+        wait (rst_n_sync == 1'b1);
+        pulse_clk(len_err, 1);
+      end
+      wait_load_ok($sformatf("rst_n trial %0d", trial));
+      repeat (20) @(posedge pclk);
+      if (trial >= 4) begin
+        expect_read(ADDR_STATUS, 32'h0000_0203, $sformatf("STATUS after rst_n and one length error, trial %0d", trial));
+        expect_read(ADDR_ERR_COUNT, 32'h0000_0001, $sformatf("ERR_COUNT after rst_n and one length error, trial %0d", trial));
+        write_ok(ADDR_STATUS, 32'h0000_0200);
+      end else begin
+        expect_read(ADDR_STATUS, 32'h0000_0003, $sformatf("STATUS after rst_n, trial %0d", trial));
+        expect_read(ADDR_ERR_COUNT, 32'h0000_0000, $sformatf("ERR_COUNT after rst_n, trial %0d", trial));
+      end
+      expect_read(ADDR_SAT_COUNT, 32'd0, $sformatf("SAT_COUNT after rst_n, trial %0d", trial));
+    end
+
+    // Raise the counters to about a thousand
+    $display("presetn alone: first reads after release");
+    pulse_events(700, 400, 300, 1000);
     repeat (20) @(posedge pclk);
-    expect_read(ADDR_ERR_COUNT, 32'h0000_ffff, "ERR_COUNT held at its maximum");
+
+    // Reset the APB domain, with events running on odd trials
+    for (int trial = 0; trial < 8; trial++) begin
+      traffic_running = trial % 2 == 1;
+      repeat (traffic_running ? 10 : 0) @(posedge pclk);
+      @(negedge pclk);
+      repeat (trial) @(negedge clk);
+      presetn = 1'b0;
+      repeat (2 + trial) @(negedge pclk);
+      presetn = 1'b1;
+      first_address = SNAPSHOT_ADDRESSES[trial % 4];
+      read_now(first_address, data, error);
+      $display("presetn alone: trial %0d, first read of %h waited %0d cycles", trial, first_address, last_waits);
+      check_snapshot_read(first_address, data, error, $sformatf("first read after presetn, trial %0d", trial));
+      foreach (SNAPSHOT_ADDRESSES[index]) begin
+        apb_read(SNAPSHOT_ADDRESSES[index], data, error);
+        check_snapshot_read(SNAPSHOT_ADDRESSES[index], data, error, $sformatf("after presetn, trial %0d", trial));
+      end
+      traffic_running = 1'b0;
+    end
+
+    // Set no sticky bit from the first snapshot
+    // The size error falls while presetn is low, so only the first snapshot
+    // after release carries it.
+    $display("presetn alone: an event in reset sets no sticky bit");
+    repeat (20) @(posedge pclk);
+    write_ok(ADDR_STATUS, 32'h0000_0700);
+    expect_read(ADDR_STATUS, 32'h0000_0003, "STATUS before presetn");
+    @(negedge pclk);
+    presetn = 1'b0;
+    @(negedge pclk);
+    pulse_clk(size_err, 1);
+    repeat (3) @(negedge pclk);
+    presetn = 1'b1;
+    read_now(ADDR_STATUS, data, error);
+    check(!error && data[10:1] == 10'h001, $sformatf("STATUS read %h in the first cycle after presetn", data));
+    apb_read(ADDR_ERR_COUNT, data, error);
+    check_snapshot_read(ADDR_ERR_COUNT, data, error, "after a size error in presetn");
+    repeat (20) @(posedge pclk);
+    expect_read(ADDR_STATUS, 32'h0000_0003, "STATUS after a size error in presetn");
+    pulse_clk(size_err, 1);
+    repeat (20) @(posedge pclk);
+    expect_read(ADDR_STATUS, 32'h0000_0403, "STATUS after presetn and one size error");
+    write_ok(ADDR_STATUS, 32'h0000_0400);
+
+    // Count to saturation
+    $display("counters: saturation and new events");
+    @(negedge clk);
+    sat_frame = 1'b1;
+    len_err = 1'b1;
+    size_err = 1'b1;
+    repeat (65540) @(negedge clk);
+    sat_frame = 1'b0;
+    len_err = 1'b0;
+    size_err = 1'b0;
+    repeat (20) @(posedge pclk);
+    expect_read(ADDR_SAT_COUNT, 32'h0000_ffff, "SAT_COUNT held at its maximum");
+    expect_read(ADDR_ERR_COUNT, 32'hffff_ffff, "ERR_COUNT held at its maximum");
+    expect_read(ADDR_STATUS, 32'h0000_0703, "STATUS after counting to saturation");
+    write_ok(ADDR_STATUS, 32'h0000_0700);
+    repeat (20) @(posedge pclk);
+    expect_read(ADDR_STATUS, 32'h0000_0003, "STATUS with saturated counters and no new event");
+
+    // Set each sticky bit again with its counter saturated
+    pulse_clk(sat_frame, 1);
+    repeat (20) @(posedge pclk);
+    expect_read(ADDR_STATUS, 32'h0000_0103, "STATUS after a saturated transform with SAT_COUNT at its maximum");
+    write_ok(ADDR_STATUS, 32'h0000_0100);
+    pulse_clk(len_err, 1);
+    repeat (20) @(posedge pclk);
+    expect_read(ADDR_STATUS, 32'h0000_0203, "STATUS after a length error with its count at its maximum");
+    write_ok(ADDR_STATUS, 32'h0000_0200);
+    pulse_clk(size_err, 1);
+    repeat (20) @(posedge pclk);
+    expect_read(ADDR_STATUS, 32'h0000_0403, "STATUS after a size error with its count at its maximum");
+    expect_read(ADDR_SAT_COUNT, 32'h0000_ffff, "SAT_COUNT still at its maximum");
+    expect_read(ADDR_ERR_COUNT, 32'hffff_ffff, "ERR_COUNT still at its maximum");
 
     if (failures == 0) begin
       $display("BENCH PASS");

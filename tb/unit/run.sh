@@ -4,7 +4,7 @@
 set -euo pipefail
 
 root="$(cd "$(dirname "$0")/../.." && pwd)"
-build="$root/build/unit_flop"
+build="${BUILD_DIR:-$root/build/unit_flop}"
 unit="$root/tb/unit"
 rtl="$root/rtl"
 models="$root/tb/models"

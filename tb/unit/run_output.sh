@@ -8,6 +8,7 @@ widths=${WIDTHS:-"16 14 18"}
 seed=${SEED:-1}
 
 sources=(
+  "$root/rtl/dft_pkg.sv"
   "$root/rtl/dft_plan_fifo.sv"
   "$root/rtl/dft_pipe_ctrl.sv"
   "$root/rtl/dft_output.sv"

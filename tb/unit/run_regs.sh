@@ -4,8 +4,9 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build="$root/build/unit_regs"
+build=${1:-"$root/build/unit_regs"}
 mkdir -p "$build"
+build=$(cd "$build" && pwd)
 cd "$root"
 
 rtl=(

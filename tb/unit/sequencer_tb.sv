@@ -79,7 +79,7 @@ module sequencer_tb #(
   logic [9:0]   desc_tag;
   logic [5:0]   desc_exp;
   logic [11:0]  desc_n;
-  logic [2:0]   desc_id;
+  logic [ID_W-1:0] desc_id;
   logic         plan_push;
   plan_t        plan;
   logic         out_valid;
@@ -273,7 +273,7 @@ module sequencer_tb #(
           fail($sformatf("frame %0d descriptor n %0d tag %0d exp %0d, expected %0d %0d %0d", desc_frame,
                          desc_n, desc_tag, $signed(desc_exp), head[11:0], head[21:12], $signed(head[27:22])));
         end
-        if (desc_id != 3'(desc_frame)) begin
+        if (desc_id != ID_W'(desc_frame)) begin
           fail($sformatf("frame %0d has id %0d", desc_frame, desc_id));
         end
         if (!plan_push || plan.n != head[11:0] || plan.id != desc_id) begin

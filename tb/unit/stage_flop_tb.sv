@@ -49,7 +49,7 @@ module stage_flop_tb;
   logic [1:0]          plan_shift;
   logic [31:0]         plan_inv_q;
   logic [11:0]         plan_n;
-  logic [2:0]          plan_id;
+  logic [dft_pkg::ID_W-1:0] plan_id;
   logic                in_valid;
   logic                in_first;
   logic signed [W-1:0] in_re;
@@ -62,7 +62,7 @@ module stage_flop_tb;
   logic [7:0]          tw_addr;
   logic [63:0]         tw_wdata;
   logic                sat_valid;
-  logic [2:0]          sat_id;
+  logic [dft_pkg::ID_W-1:0] sat_id;
 
   dft_stage_flop #(
     .W(W),
@@ -286,7 +286,7 @@ module stage_flop_tb;
             plan_shift <= 2'(next.shift);
             plan_inv_q <= 32'(next.inv_q);
             plan_n <= 12'(next.n);
-            plan_id <= 3'(next.id);
+            plan_id <= dft_pkg::ID_W'(next.id);
           end
           slot <= slot + 1;
         end

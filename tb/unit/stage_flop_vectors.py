@@ -13,11 +13,11 @@ ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..")
 sys.path.insert(0, ROOT)
 
 from model import dauntless_model as model  # noqa: E402
+from model import plan_rules  # noqa: E402
 from model.default_plans import DEFAULT_PLANS  # noqa: E402
 
 CAPACITY = {1: 4, 2: 20, 3: 100}
 MAX_RADIX = 5
-F_MAX = 8
 
 
 def package_latency(stage):
@@ -119,6 +119,7 @@ def main():
     if args.latency is None:
         args.latency = package_latency(stage)
     capacity = CAPACITY[stage]
+    depth = plan_rules.PLAN_DEPTH[stage - 1]
 
     # Pick the frames: default plans, random plans, and runs behind the longest delay
     plans = stage_plans(stage)
@@ -143,24 +144,24 @@ def main():
             own_delay = (radix - 1) * block
             gap = rng.choice([0, 0, 0, 0, 0, 1, 2, 3, 9])
             arrival = cursor + gap
-            if index >= F_MAX:
-                arrival = max(arrival, placed[index - F_MAX]["end"] + 1)
+            if index >= depth:
+                arrival = max(arrival, placed[index - depth]["end"] + 1)
             start = max(arrival + own_delay + args.latency, previous_end + (2 if args.wrong else 1))
             if start > arrival + own_delay + args.latency:
                 totals["held"] += 1
             end = start + n - 1
 
-            # Push the plan ahead of the first sample, with at most F_MAX waiting
+            # Push the plan ahead of the first sample, with at most the plan FIFO depth waiting
             earliest = max(arrival - 40, cursor - 2 if index == 0 else 0)
-            if index >= F_MAX:
-                earliest = max(earliest, placed[index - F_MAX]["arrival"] + 1)
+            if index >= depth:
+                earliest = max(earliest, placed[index - depth]["arrival"] + 1)
             if index > 0:
                 earliest = max(earliest, placed[index - 1]["push"] + 1)
             push = rng.randint(earliest, arrival - 1)
 
             values = samples(rng, n, args.width)
             outputs, saturated = run_model(stage, plan, values, args.width)
-            frame = dict(arrival=arrival, start=start, end=end, push=push, id=index % 8,
+            frame = dict(arrival=arrival, start=start, end=end, push=push, id=index % plan_rules.F_MAX,
                          saturated=int(saturated), plan=plan, values=values, outputs=outputs)
             placed.append(frame)
             cursor = arrival + n

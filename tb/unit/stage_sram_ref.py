@@ -14,7 +14,6 @@ sys.path.insert(0, str(ROOT))
 from model import dauntless_model as model  # noqa: E402
 from model import plan_rules  # noqa: E402
 
-F_MAX = plan_rules.F_MAX
 GAP_MAX = 40
 
 
@@ -41,6 +40,7 @@ class Stage:
         self.max_radix = plan_rules.MAX_RADIX[index]
         self.p_min = plan_rules.P_MIN[index]
         self.margin = plan_rules.MARGIN[index]
+        self.depth = plan_rules.PLAN_DEPTH[index]
 
     def legal(self, radix, block, n):
         if n < 12 or n > plan_rules.N_MAX or n % (radix * block):
@@ -137,9 +137,9 @@ def schedule(stage, frames, rng):
     for number, (plan, gap) in enumerate(frames):
         arrival = input_free + gap
         push = max(push_free, arrival - rng.randrange(1, 41))
-        if number >= F_MAX:
-            # Keep at most F_MAX frames between plan push and last output
-            earliest = timeline[number - F_MAX]["out_end"] + 1
+        if number >= stage.depth:
+            # Keep at most the plan FIFO depth of frames between plan push and last output
+            earliest = timeline[number - stage.depth]["out_end"] + 1
             push = max(push, earliest)
             arrival = max(arrival, push + 1)
         own = (plan["radix"] - 1) * plan["p"]
@@ -150,7 +150,7 @@ def schedule(stage, frames, rng):
         out_start = arrival + delay + stage.latency
         out_end = out_start + plan["n"] - 1
         timeline.append(dict(plan=plan, arrival=arrival, push=push, delay=delay, own=own,
-                             out_start=out_start, out_end=out_end, id=number % 8))
+                             out_start=out_start, out_end=out_end, id=number % plan_rules.F_MAX))
         last_out = out_end
         input_free = arrival + plan["n"]
         push_free = push + 1

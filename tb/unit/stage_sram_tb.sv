@@ -32,7 +32,7 @@ module stage_sram_tb #(
   logic [1:0]          plan_shift = '0;
   logic [31:0]         plan_inv_q = '0;
   logic [11:0]         plan_n = '0;
-  logic [2:0]          plan_id = '0;
+  logic [dft_pkg::ID_W-1:0] plan_id = '0;
   logic                in_valid = 1'b0;
   logic                in_first = 1'b0;
   logic signed [W-1:0] in_re = '0;
@@ -45,7 +45,7 @@ module stage_sram_tb #(
   logic [7:0]          tw_addr = '0;
   logic [63:0]         tw_wdata = '0;
   logic                sat_valid;
-  logic [2:0]          sat_id;
+  logic [dft_pkg::ID_W-1:0] sat_id;
 
   dft_stage_sram #(
     .W    (W),
@@ -176,7 +176,7 @@ module stage_sram_tb #(
     plan_shift <= 2'(row.shift);
     plan_inv_q <= 32'(row.inv_q);
     plan_n <= 12'(row.n);
-    plan_id <= 3'(row.id);
+    plan_id <= dft_pkg::ID_W'(row.id);
     in_valid <= (row.valid != 0);
     in_first <= (row.first != 0);
     in_re <= W'(row.re);
