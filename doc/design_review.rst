@@ -86,7 +86,7 @@ Plan review
        exponent leaves up to 3 dB of gain variation.
      - medium
      - The output is the unitary inverse DFT: the table holds a 16-bit gain of
-       2\ :sup:`K`/√N, and K joins the exponent.
+       2\ :sup:`K`\ /√N, and K joins the exponent.
      - Model against a double-precision unitary inverse DFT with no fitted gain.
      - see runs/
    * - 8

@@ -10,37 +10,37 @@ numbers and the arithmetic are defined in the specification (``doc/spec.rst``).
 Ports
 -----
 
-========================  =====  =====  =======  ==========================================
-Port                      Dir    Width  Clock    Function
-========================  =====  =====  =======  ==========================================
-``clk``                   in     1             Core clock, 1.125 GHz (888.9 ps)
-``rst_n``                 in     1      async    Core reset, active low
-``pclk``                  in     1             APB and sensor clock, 250 MHz
-``presetn``               in     1      async    APB reset, active low
-``s_axis_tdata``          in     32     clk      Sample: I in bits 15:0, Q in bits 31:16
-``s_axis_tuser``          in     16     clk      First beat only: size index (5:0), tag (15:6)
-``s_axis_tlast``          in     1      clk      Last beat of a transform
-``s_axis_tvalid``         in     1      clk      Beat valid
-``s_axis_tready``         out    1      clk      Beat accepted when high with tvalid
-``m_axis_tdata``          out    32     clk      Sample: I in bits 15:0, Q in bits 31:16
-``m_axis_tuser``          out    16     clk      Block exponent (5:0, signed), tag (15:6)
-``m_axis_tlast``          out    1      clk      Last sample of a transform
-``m_axis_tvalid``         out    1      clk      Beat valid
-``m_axis_tready``         in     1      clk      Sink ready
-``apb_paddr``             in     12     pclk     Byte address
-``apb_psel``              in     1      pclk
-``apb_penable``           in     1      pclk
-``apb_pwrite``            in     1      pclk
-``apb_pwdata``            in     32     pclk
-``apb_prdata``            out    32     pclk
-``apb_pready``            out    1      pclk
-``apb_pslverr``           out    1      pclk
-``sensor_alarm``          out    1      pclk     Registered alarm to the power controller
-``scan_en``               in     1      both     Scan shift enable, 0 in functional mode
-``scan_mode``             in     1      both     Test mode, 0 in functional mode
-``scan_in``               in     16     both     Scan chain inputs
-``scan_out``              out    16     both     Scan chain outputs
-========================  =====  =====  =======  ==========================================
+=================  ===  =====  =====  =============================================
+Port               Dir  Width  Clock  Function
+=================  ===  =====  =====  =============================================
+``clk``            in   1      \      Core clock, 1.125 GHz (888.9 ps)
+``rst_n``          in   1      async  Core reset, active low
+``pclk``           in   1      \      APB and sensor clock, 250 MHz
+``presetn``        in   1      async  APB reset, active low
+``s_axis_tdata``   in   32     clk    Sample: I in bits 15:0, Q in bits 31:16
+``s_axis_tuser``   in   16     clk    First beat only: size index (5:0), tag (15:6)
+``s_axis_tlast``   in   1      clk    Last beat of a transform
+``s_axis_tvalid``  in   1      clk    Beat valid
+``s_axis_tready``  out  1      clk    Beat accepted when high with tvalid
+``m_axis_tdata``   out  32     clk    Sample: I in bits 15:0, Q in bits 31:16
+``m_axis_tuser``   out  16     clk    Block exponent (5:0, signed), tag (15:6)
+``m_axis_tlast``   out  1      clk    Last sample of a transform
+``m_axis_tvalid``  out  1      clk    Beat valid
+``m_axis_tready``  in   1      clk    Sink ready
+``apb_paddr``      in   12     pclk   Byte address
+``apb_psel``       in   1      pclk   Select
+``apb_penable``    in   1      pclk   Access phase
+``apb_pwrite``     in   1      pclk   Write
+``apb_pwdata``     in   32     pclk   Write data
+``apb_prdata``     out  32     pclk   Read data
+``apb_pready``     out  1      pclk   Transfer done
+``apb_pslverr``    out  1      pclk   Transfer error
+``sensor_alarm``   out  1      pclk   Registered alarm to the power controller
+``scan_en``        in   1      both   Scan shift enable, 0 in functional mode
+``scan_mode``      in   1      both   Test mode, 0 in functional mode
+``scan_in``        in   16     both   Scan chain inputs
+``scan_out``       out  16     both   Scan chain outputs
+=================  ===  =====  =====  =============================================
 
 Every output is driven from a register, except that ``s_axis_tready``,
 ``m_axis_tvalid`` and ``apb_pready`` are also forced low while their domain is in
@@ -62,21 +62,23 @@ The source may offer a beat in every cycle. ``s_axis_tready`` is a register. It
 is low in reset, while the engine is disabled between transforms, and while the
 samples held in the engine (accepted but not yet taken by the sink) reach
 2·N\ :sub:`max` + 160, where N\ :sub:`max` is the largest N accepted since the
-engine last held no sample. When the source offers a beat every two cycles and
-the sink is always ready, ``s_axis_tready`` is never low for more than 8 cycles
-in a row.
+engine last held no sample. After the sink has held back a beat
+(``m_axis_tvalid`` high and ``m_axis_tready`` low), the limit is
+2·N\ :sub:`max` instead, until the engine has drained to it, so a backlog
+built under back-pressure does not stay in the engine. When the source offers a
+beat every two cycles and the sink is always ready, ``s_axis_tready`` is never
+low for more than 8 cycles in a row.
 
 These transforms are dropped. Their beats are accepted and discarded up to and
 including the beat with ``s_axis_tlast``, and nothing is sent for them on the
 output.
-
-=====================================  ================================  ===============
-Case                                   Outcome                           Counted in
-=====================================  ================================  ===============
-Size index 53 or above                 Dropped through ``tlast``         ``ERR_COUNT`` [31:16], ``STATUS.SIZE_ERR``
-``tlast`` before the N-th beat         Dropped, ends at that beat        ``ERR_COUNT`` [15:0], ``STATUS.LEN_ERR``
-N-th beat without ``tlast``            Dropped through the next ``tlast`` ``ERR_COUNT`` [15:0], ``STATUS.LEN_ERR``
-=====================================  ================================  ===============
+==============================  ==================================  ==========================================
+Case                            Outcome                             Counted in
+==============================  ==================================  ==========================================
+Size index 53 or above          Dropped through ``tlast``           ``ERR_COUNT`` [31:16], ``STATUS.SIZE_ERR``
+``tlast`` before the N-th beat  Dropped, ends at that beat          ``ERR_COUNT`` [15:0], ``STATUS.LEN_ERR``
+N-th beat without ``tlast``     Dropped through the next ``tlast``  ``ERR_COUNT`` [15:0], ``STATUS.LEN_ERR``
+==============================  ==================================  ==========================================
 
 Transforms on the output
 ------------------------
@@ -113,30 +115,32 @@ Registers
 ---------
 
 APB3 accesses complete without wait states, except the odd twiddle write, which
-waits for the core clock domain. An access to an address that is not listed, or
+waits for the core clock domain, and the reads of ``STATUS`` and the counters
+after ``presetn``, which wait for the first snapshot. An access to an address
+that is not listed, or
 that is not a multiple of four, completes with ``apb_pslverr`` high and reads 0.
 A write to a read-only register or to the ``TABLE`` window is ignored and
 completes without error. ``PLAN_COMMIT`` and ``TWIDDLE`` read as 0. Reserved bits
 read 0 and are ignored on write.
 
-=========  ====================  ======  ==============================================
-Offset     Name                  Access  Contents
-=========  ====================  ======  ==============================================
-0x000      ``ID``                RO      0x4446_5401
-0x004      ``CTRL``              RW      Bit 0 ``ENABLE``, reset 0
-0x008      ``STATUS``            RO/W1C  See below
-0x00C      ``SAT_COUNT``         RO      [15:0] transforms with at least one saturation
-0x010      ``ERR_COUNT``         RO      [15:0] length errors, [31:16] size errors
-0x014      ``FRAME_COUNT``       RO      Transforms completed on the output
-0x018      ``SENSOR_CTRL``       RW      See below, reset 0
-0x01C      ``SENSOR_STATUS``     RO      See below
-0x020      ``PLAN_NK``           RW      Staging: [11:0] N, [18:16] K
-0x024      ``PLAN_RADIX``        RW      Staging: radix of stage s in [3s-1:3s-3], s = 1 to 7
-0x028      ``PLAN_SHIFT_GAIN``   RW      Staging: shift of stage s in [2s-1:2s-2], gain in [31:16]
-0x02C      ``PLAN_COMMIT``       WO      [5:0] size index: checks the staging registers and writes the entry
-0x400      ``TABLE``             RO      Entry i at 0x400 + 16·i: N and K, radices, shifts and gain as in staging
-0x800      ``TWIDDLE``           WO      Pair k at 0x800 + 4·k, k = 0 to 511: cosine [15:0], sine [31:16]
-=========  ====================  ======  ==============================================
+======  ===================  ======  ========================================================================
+Offset  Name                 Access  Contents
+======  ===================  ======  ========================================================================
+0x000   ``ID``               RO      0x4446_5401
+0x004   ``CTRL``             RW      Bit 0 ``ENABLE``, reset 0
+0x008   ``STATUS``           RO/W1C  See below
+0x00C   ``SAT_COUNT``        RO      [15:0] transforms with at least one saturation
+0x010   ``ERR_COUNT``        RO      [15:0] length errors, [31:16] size errors
+0x014   ``FRAME_COUNT``      RO      Transforms completed on the output
+0x018   ``SENSOR_CTRL``      RW      See below, reset 0
+0x01C   ``SENSOR_STATUS``    RO      See below
+0x020   ``PLAN_NK``          RW      Staging: [11:0] N, [18:16] K
+0x024   ``PLAN_RADIX``       RW      Staging: radix of stage s in [3s-1:3s-3], s = 1 to 7
+0x028   ``PLAN_SHIFT_GAIN``  RW      Staging: shift of stage s in [2s-1:2s-2], gain in [31:16]
+0x02C   ``PLAN_COMMIT``      WO      [5:0] size index: checks the staging registers and writes the entry
+0x400   ``TABLE``            RO      Entry i at 0x400 + 16·i: N and K, radices, shifts and gain as in staging
+0x800   ``TWIDDLE``          WO      Pair k at 0x800 + 4·k, k = 0 to 511: cosine [15:0], sine [31:16]
+======  ===================  ======  ========================================================================
 
 The staging registers reset to 0. The table entries reset to the defaults of the
 specification's size table and read back in the staging layout at offsets 0, 4
@@ -144,16 +148,16 @@ and 8 of each 16-byte entry.
 
 ``STATUS`` fields:
 
-=====  ============  ======  =====  ===================================================
-Bit    Name          Access  Reset  Meaning
-=====  ============  ======  =====  ===================================================
-0      ``LOAD_OK``   RO      0      Table and twiddle writes are accepted now
-1      ``IDLE``      RO      0      The engine holds no sample
-2      ``CLK_RESET`` RO      \-     The core clock domain is in reset (live)
-8      ``SAT``       W1C     0      A transform saturated
-9      ``LEN_ERR``   W1C     0      A transform had a length error
-10     ``SIZE_ERR``  W1C     0      A transform had a size index of 53 or above
-=====  ============  ======  =====  ===================================================
+===  ================  ======  =====  ===========================================
+Bit  Name              Access  Reset  Meaning
+===  ================  ======  =====  ===========================================
+0    ``LOAD_OK``       RO      0      Table and twiddle writes are accepted now
+1    ``IDLE``          RO      0      The engine holds no sample
+2    ``CLK_RESET`` RO          \-     The core clock domain is in reset (live)
+8    ``SAT``           W1C     0      A transform saturated
+9    ``LEN_ERR``       W1C     0      A transform had a length error
+10   ``SIZE_ERR``      W1C     0      A transform had a size index of 53 or above
+===  ================  ======  =====  ===========================================
 
 ``SENSOR_CTRL`` fields: bit 0 ``EN`` powers the sensor, bit 1 ``START`` starts a
 conversion (write 1, reads 0), bit 2 ``DROOP_ALARM_EN``, bit 3
@@ -172,9 +176,11 @@ and with the inverse of ``scan_mode``.
 Counters and the core-domain status bits are copied to the APB domain as one
 coherent snapshot by a request and acknowledge handshake, so a read returns
 values that the core domain held no more than 16 ``pclk`` cycles earlier. The
-sticky bits ``SAT``, ``LEN_ERR`` and ``SIZE_ERR`` are set when a new snapshot
-shows that their counter has changed. The counters saturate at their maximum
-and clear only with ``rst_n``.
+sticky bits ``SAT``, ``LEN_ERR`` and ``SIZE_ERR`` are set when a snapshot carries
+an event of their kind, also while the counter is at its maximum. The counters
+saturate at their maximum and clear only with ``rst_n``, which sets no sticky
+bit. An event that no snapshot has carried when ``rst_n`` falls is lost for the
+sticky bits.
 
 Loading the size table and the twiddle tables
 ---------------------------------------------
@@ -232,22 +238,25 @@ and then stops taking input, while the transforms that it holds complete
 normally. ``apb_pready`` is low from the moment ``presetn`` falls until two
 ``pclk`` edges after it rises, so an access in the first cycle after release
 waits and then completes normally. The sensor controls clear and
-``sensor_alarm`` is low at once.
+``sensor_alarm`` is low at once. Reads of ``STATUS`` and the counters wait for
+the first snapshot after release, and events up to that snapshot are counted
+but set no sticky bit.
 
 Requests on one resource
 ------------------------
 
-=============================================  ============================================
+=============================================  ===================================================
 Requests that meet                             Outcome
-=============================================  ============================================
+=============================================  ===================================================
 Table or twiddle write while enabled or busy   ``apb_pslverr``, nothing written
 ``ENABLE`` cleared as a transform enters       The transform is accepted whole, then input stops
 Two writes to the same twiddle word            Each odd write writes the word, last one stays
 Odd twiddle write, then ``rst_n``              ``apb_pslverr``, the word may or may not be written
 Read of a counter while it changes             The snapshot before or after the change
 W1C of a sticky bit as a new snapshot sets it  The bit stays set
+Read of ``STATUS`` right after ``presetn``     Waits for the first snapshot
 Back-pressure and a new transform              Accepted while the engine is below its limit
-=============================================  ============================================
+=============================================  ===================================================
 
 Test mode
 ---------

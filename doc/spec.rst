@@ -2,7 +2,7 @@ Dauntless-DFT specification
 ===========================
 
 Dauntless-DFT is a streaming inverse DFT for the 53 transform-precoding sizes
-N = 12·2\ :sup:`a`·3\ :sup:`b`·5\ :sup:`c` up to 3,240 points. It takes one
+N = 12·2\ :sup:`a`\ ·3\ :sup:`b`\ ·5\ :sup:`c` up to 3,240 points. It takes one
 complex sample every two cycles of a 1.125 GHz clock from the MIMO detector on
 its west edge and returns the time-domain samples, in natural order and with a
 block exponent, to the demapper on its east edge. It is one flat block, named
@@ -29,28 +29,28 @@ applies its scheduled shift. Stage 7 emits the samples in natural order, and the
 output stage rounds them to 16 bits and attaches the block exponent, the tag and
 ``tlast``.
 
-====================  =======  ===========================================================
-Unit                  Clock    Contents
-====================  =======  ===========================================================
-Input unit and ring   clk      AXI4-Stream slave, size and length checks, peak detect, 7 x 256x128 ring
-Sequencer             clk      Frame scheduling, plan computation, digit-reversed read, gain and normalization
-Stages 1 to 3         clk      Flip-flop delay lines, radix 1 to 5 (stage 1 has no twiddle)
-Stages 4 to 7         clk      SRAM delay lines (2 x 128x64, 256x128, 256x128, 3 x 256x128) with twiddle units
-Twiddle units         clk      Phase accumulator, octant fold, 256x64 table, complex multiplier (stages 2 to 7)
-Output stage          clk      Rounding, exponent, tag, ``tlast``, 16-entry FIFO, AXI4-Stream master, pacing
-Register file         pclk     Registers, size table, twiddle window, load permission, status snapshots
-Core control          clk      Enable, stop acknowledge, twiddle writes, counters
-Sensor interface      pclk     Sensor control and capture, ``sensor_alarm``
-====================  =======  ===========================================================
+===================  =====  ================================================================================
+Unit                 Clock  Contents
+===================  =====  ================================================================================
+Input unit and ring  clk    AXI4-Stream slave, size and length checks, peak detect, 7 x 256x128 ring
+Sequencer            clk    Frame scheduling, plan computation, digit-reversed read, gain and normalization
+Stages 1 to 3        clk    Flip-flop delay lines, radix 1 to 5 (stage 1 has no twiddle)
+Stages 4 to 7        clk    SRAM delay lines (2 x 128x64, 256x128, 256x128, 3 x 256x128) with twiddle units
+Twiddle units        clk    Phase accumulator, octant fold, 256x64 table, complex multiplier (stages 2 to 7)
+Output stage         clk    Rounding, exponent, tag, ``tlast``, 16-entry FIFO, AXI4-Stream master, pacing
+Register file        pclk   Registers, size table, twiddle window, load permission, status snapshots
+Core control         clk    Enable, stop acknowledge, twiddle writes, counters
+Sensor interface     pclk   Sensor control and capture, ``sensor_alarm``
+===================  =====  ================================================================================
 
 Decimation in time
 ~~~~~~~~~~~~~~~~~~
 
 A size's plan is seven radices r\ :sub:`1` to r\ :sub:`7` (1 to 5) whose
-product is N. With P\ :sub:`1` = 1, P\ :sub:`s` = r\ :sub:`1`···r\ :sub:`s-1`,
-Q\ :sub:`s` = P\ :sub:`s`·r\ :sub:`s` and R\ :sub:`s` = N/Q\ :sub:`s`, the
-t-th sample read (t = 0 to N−1) has the digits i\ :sub:`s` = ⌊t/P\ :sub:`s`⌋
-mod r\ :sub:`s` and reads input sample k = Σ i\ :sub:`s`·R\ :sub:`s`. The digit
+product is N. With P\ :sub:`1` = 1, P\ :sub:`s` = r\ :sub:`1`\ ···r\ :sub:`s-1`,
+Q\ :sub:`s` = P\ :sub:`s`\ ·r\ :sub:`s` and R\ :sub:`s` = N/Q\ :sub:`s`, the
+t-th sample read (t = 0 to N−1) has the digits i\ :sub:`s` = ⌊t/P\ :sub:`s`\ ⌋
+mod r\ :sub:`s` and reads input sample k = Σ i\ :sub:`s`\ ·R\ :sub:`s`. The digit
 counter advances once per sample, stage 1's digit fastest.
 
 At stage s a frame is a sequence of groups of Q\ :sub:`s` samples. Each group
@@ -73,20 +73,20 @@ stage shifts right by its scheduled amount, and the output carries the exponent
 E such that x[n] = y[n]·2\ :sup:`E` in input units.
 
 The arithmetic below is exact. The Python reference model (``model/``), the RTL
-and the testbench follow it bit for bit. rnd(x, s) is ⌊(x + 2\ :sup:`s−1`)/2\ :sup:`s`⌋
+and the testbench follow it bit for bit. rnd(x, s) is ⌊(x + 2\ :sup:`s−1`)/2\ :sup:`s`\ ⌋
 for s ≥ 1 and x for s = 0, and sat\ :sub:`B` clamps to the B-bit signed range.
 
 #. Peak. pk is the largest of \|I\| and \|Q\| over the frame. The normalization
    s\ :sub:`norm` is 0 if pk ≥ 2\ :sup:`14`, 15 if pk = 0, and otherwise the
    largest s with pk·2\ :sup:`s` < 2\ :sup:`15`.
-#. Gain. The size table holds K, the smallest integer with 2\ :sup:`K`/√N ≥ 0.5,
-   and the 16-bit gain g = round(2\ :sup:`16+K`/√N). Read-out computes
-   v = sat\ :sub:`W`\ (rnd(X·2\ :sup:`snorm`·g, 32 − W)).
+#. Gain. The size table holds K, the smallest integer with 2\ :sup:`K`\ /√N ≥ 0.5,
+   and the 16-bit gain g = round(2\ :sup:`16+K`\ /√N). Read-out computes
+   v = sat\ :sub:`W`\ (rnd(X·2\ :sup:`snorm`\ ·g, 32 − W)).
 #. Twiddle phase. inv_Q = rnd(T[b][c], a + 10) for
-   Q\ :sub:`s` = 2\ :sup:`a`·3\ :sup:`b`·5\ :sup:`c`, with
-   T[b][c] = round(2\ :sup:`42`/(3\ :sup:`b`·5\ :sup:`c`)). Within block i the
+   Q\ :sub:`s` = 2\ :sup:`a`\ ·3\ :sup:`b`\ ·5\ :sup:`c`, with
+   T[b][c] = round(2\ :sup:`42`\ /(3\ :sup:`b`\ ·5\ :sup:`c`)). Within block i the
    32-bit accumulator starts at 0 and adds step = i·inv_Q mod 2\ :sup:`32` after
-   each element. The table index is φ = ⌊(acc + 2\ :sup:`19`)/2\ :sup:`20`⌋
+   each element. The table index is φ = ⌊(acc + 2\ :sup:`19`)/2\ :sup:`20`\ ⌋
    mod 4096, so the phase is rounded to the nearest of 4,096 steps.
 #. Twiddle value. The table holds pair k = (round(16384·cos(2πk/4096)),
    round(16384·sin(2πk/4096))) for k = 0 to 511. With octant o = φ[11:9] and
@@ -95,10 +95,10 @@ for s ≥ 1 and x for s = 0, and sat\ :sub:`B` clamps to the B-bit signed range.
    (c, s), (s, c), (−s, c), (−c, s), (−c, −s), (−s, −c), (s, −c), (c, −s) of pair α.
 #. Twiddle product. re = sat\ :sub:`W`\ (rnd(a·c − b·s, 14)) and
    im = sat\ :sub:`W`\ (rnd(a·s + b·c, 14)).
-#. Butterfly. y\ :sub:`q` = Σ z\ :sub:`i`·e\ :sup:`+j2πiq/r`. For radix 1, 2 and 4
+#. Butterfly. y\ :sub:`q` = Σ z\ :sub:`i`\ ·e\ :sup:`+j2πiq/r`. For radix 1, 2 and 4
    the exact integer sum Y gives y = sat\ :sub:`W`\ (rnd(Y, σ)). For radix 3
    (K3 = 28378) and radix 5 (C1 = 10126, C2 = −26510, S1 = 31164, S2 = 19261)
-   the constant products are summed exactly in units of 2\ :sup:`−15` and
+   the constant products are summed exactly in units of 2\ :sup:`\ −15` and
    y = sat\ :sub:`W`\ (rnd(Y, 15 + σ)). The radix-3 outputs are
    Y0 = (z0 + t1)·2\ :sup:`15` and Y1,2 = z0·2\ :sup:`15` − t1·2\ :sup:`14` ± j·K3·t2
    with t1 = z1 + z2, t2 = z1 − z2. The radix-5 outputs are Y0 = (z0 + t1 + t2)·2\ :sup:`15`,
@@ -122,17 +122,17 @@ The size table has one entry per size index: N, K, the seven radices, the seven
 shifts and the gain. A plan is legal when N is a multiple of 12 up to 3,240, the
 radices multiply to N, and every stage keeps to its limits:
 
-=====  ==============================  =========  ========  ==================
-Stage  Delay line                      Max radix  Capacity  Min block size
-=====  ==============================  =========  ========  ==================
-1      Flip-flops                      5          4         
-2      Flip-flops                      5          20        
-3      Flip-flops                      5          100       
-4      2 x fakeram7_128x64             3          512       24 (radix > 1)
-5      fakeram_256x128                 3          1,024     24 (radix > 1)
-6      fakeram_256x128                 3          1,024     24 (radix > 1)
-7      3 x fakeram_256x128             4          3,072     48 (radix > 1)
-=====  ==============================  =========  ========  ==================
+=====  ===================  =========  ========  ==============
+Stage  Delay line           Max radix  Capacity  Min block size
+=====  ===================  =========  ========  ==============
+1      Flip-flops           5          4
+2      Flip-flops           5          20
+3      Flip-flops           5          100
+4      2 x fakeram7_128x64  3          512       24 (radix > 1)
+5      fakeram_256x128      3          1,024     24 (radix > 1)
+6      fakeram_256x128      3          1,024     24 (radix > 1)
+7      3 x fakeram_256x128  4          3,072     48 (radix > 1)
+=====  ===================  =========  ========  ==============
 
 A flip-flop stage needs (r\ :sub:`s` − 1)·P\ :sub:`s` ≤ capacity. An SRAM stage
 needs (r\ :sub:`s` − 1)·P\ :sub:`s` plus a margin for held samples (64 for stages
@@ -232,27 +232,27 @@ sequences, measured by the cycle model.
 Clocks, resets and modes
 ------------------------
 
-=======  ==========  ================  ==================================================
-Clock    Period      Uncertainty       Domain
-=======  ==========  ================  ==================================================
-clk      0.8889 ns   27 ps setup, 8 ps hold   Datapath, SRAMs, both AXI4-Stream ports
-pclk     4.0 ns      120 ps setup, 8 ps hold  APB, register file, sensor, ``sensor_alarm``
-=======  ==========  ================  ==================================================
+=====  =========  =======================  ============================================
+Clock  Period     Uncertainty              Domain
+=====  =========  =======================  ============================================
+clk    0.8889 ns  27 ps setup, 8 ps hold   Datapath, SRAMs, both AXI4-Stream ports
+pclk   4.0 ns     120 ps setup, 8 ps hold  APB, register file, sensor, ``sensor_alarm``
+=====  =========  =======================  ============================================
 
 The clocks are asynchronous. Each reset asserts at once through a synchronizer
 with asynchronous assertion and synchronous release. Every other flip-flop has a
 synchronous reset or none, because no ASAP7 scan flip-flop has an asynchronous
 reset. Signals cross between the domains as follows.
 
-=================================  ==========  =================================================
-Signal                             Direction   Scheme
-=================================  ==========  =================================================
-``ENABLE``                         pclk → clk  Two-flop synchronizer
-Stop acknowledge, clk in reset     clk → pclk  Two-flop synchronizers
-Twiddle write (address, data)      pclk → clk  Held stable under a toggle request and acknowledge
-Counters and status snapshot       clk → pclk  Held stable under a toggle request and acknowledge
-Size table                         pclk → clk  Static: written only while the stop acknowledge holds
-=================================  ==========  =================================================
+==============================  ==========  ======================================================
+Signal                          Direction   Scheme
+==============================  ==========  ======================================================
+``ENABLE``                      pclk → clk  Two-flop synchronizer
+Stop acknowledge, clk in reset  clk → pclk  Two-flop synchronizers
+Twiddle write (address, data)   pclk → clk  Held stable under a four-phase request and acknowledge
+Counters and status snapshot    clk → pclk  Held stable under a four-phase request and acknowledge
+Size table                      pclk → clk  Static: written only while the stop acknowledge holds
+==============================  ==========  ======================================================
 
 In the functional mode ``func`` both clocks run at speed. In ``shift`` both run
 at 100 MHz, ``scan_en`` is 1 and 16 full-scan chains shift. Clock gates are ASAP7
@@ -270,18 +270,18 @@ sensor. With about 9,500 µm² of routed cells the core is
 (21,934 + 9,500)/0.56 = 56,130 µm², or 290 x 193 µm. The first full pass measures
 the routed cell area, and the outline is fixed from it at RTL freeze.
 
-=================  ==================================================================
-Region             Contents
-=================  ==================================================================
-West, ~107 µm      Two rows of four 256x128 (the ring and stage 5) flush with the south
-                   and north core edges, in columns MY, channel, R0, so every pin edge
-                   faces one of two vertical channels
-Middle, ~110 µm    Sequencer and stages 1 to 5. Twiddle macros and both 128x64 in four
-                   two-high columns along the south edge. Register file under the APB
-                   pins on the north edge, the sensor in the datapath north of the columns
-East, ~55 µm       Stage 6 and 7 macros in two rows of two facing one channel, output stage
-                   at the east port
-=================  ==================================================================
+===============  ========================================================================
+Region           Contents
+===============  ========================================================================
+West, ~107 µm    Two rows of four 256x128 (the ring and stage 5) flush with the south
+                 and north core edges, in columns MY, channel, R0, so every pin edge
+                 faces one of two vertical channels
+Middle, ~110 µm  Sequencer and stages 1 to 5. Twiddle macros and both 128x64 in four
+                 two-high columns along the south edge. Register file under the APB
+                 pins on the north edge, the sensor in the datapath north of the columns
+East, ~55 µm     Stage 6 and 7 macros in two rows of two facing one channel, output stage
+                 at the east port
+===============  ========================================================================
 
 Macros keep orientation R0 or MY, so the pin edge faces logic. The sensor sits at
 least 20 µm from every SRAM and from the outline, with a 3 µm halo free of
