@@ -62,10 +62,10 @@ The source may offer a beat in every cycle. ``s_axis_tready`` is a register. It
 is low in reset, while the engine is disabled between transforms, and while the
 samples held in the engine (accepted but not yet taken by the sink) reach
 2·N\ :sub:`max` + 160, where N\ :sub:`max` is the largest N accepted since the
-engine last held no sample. After the sink has held back a beat
-(``m_axis_tvalid`` high and ``m_axis_tready`` low), the limit is
-2·N\ :sub:`max` instead, until the engine has drained to it, so a backlog
-built under back-pressure does not stay in the engine. When the source offers a
+engine last held no sample. Once the sink takes a beat that it had held back
+(``m_axis_tvalid`` high and ``m_axis_tready`` low in the cycle before), the
+limit is 2·N\ :sub:`max` instead, until the engine has drained to it, so a
+backlog built under back-pressure does not stay in the engine. When the source offers a
 beat every two cycles and the sink is always ready, ``s_axis_tready`` is never
 low for more than 8 cycles in a row.
 

@@ -21,6 +21,7 @@ module dft_input (
   input  logic [11:0]  size_n_a,
 
   input  logic         beat_done,
+  input  logic         held_beat_done,
 
   output logic         write_request,
   output logic [10:0]  write_word,
@@ -414,15 +415,32 @@ module dft_input (
   assign largest_next = (start_keep && size_n_a > largest_base) ? size_n_a : largest_base;
   assign held_limit = {limit_half, 1'b0};
 
+  // Drop the extra allowance after back-pressure
+  // Once the sink has taken a beat that it held back, the limit stays at
+  // 2 N_max until the held samples are down to it, so the backlog drains
+  // instead of staying in the engine.
+  logic backlog;
+  logic backlog_next;
+  logic above_base;
+
+  assign above_base = held > {largest_n, 1'b0};
+  assign backlog_next = (backlog | held_beat_done) & above_base;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       held <= 13'd0;
       largest_n <= 12'd0;
       limit_half <= 12'(LIMIT_HALF_EXTRA);
+      backlog <= 1'b0;
     end else begin
       held <= held + 13'(store) - 13'(beat_done) - (discard ? 13'(beats_kept) : 13'd0);
       largest_n <= largest_next;
-      limit_half <= largest_next + 12'(LIMIT_HALF_EXTRA);
+
+      // Raise the limit a cycle after N_max to keep the size table read off
+      // the adder. The lag can hold a beat back for one cycle at the start of
+      // a larger frame, never longer.
+      limit_half <= largest_n + (backlog_next ? 12'd0 : 12'(LIMIT_HALF_EXTRA));
+      backlog <= backlog_next;
     end
   end
 
@@ -447,12 +465,27 @@ module dft_input (
 
   // Decide the next tready
   // Beats accepted now or still in the capture register are not in held yet,
-  // so they are added here.
+  // so they are added here. The three thresholds are compared side by side to
+  // keep beat_valid and the port's accept off the subtraction.
   logic signed [14:0] headroom;
+  logic               room_one;
+  logic               room_two;
+  logic               room_three;
   logic               room;
 
-  assign headroom = $signed({2'b00, held_limit}) - $signed({2'b00, held}) - $signed(15'(beat_valid));
-  assign room = accept ? (headroom >= 15'sd2) : (headroom >= 15'sd1);
+  assign headroom = $signed({2'b00, held_limit}) - $signed({2'b00, held});
+  assign room_one = headroom >= 15'sd1;
+  assign room_two = headroom >= 15'sd2;
+  assign room_three = headroom >= 15'sd3;
+
+  always_comb begin
+    case ({accept, beat_valid})
+      2'b00: room = room_one;
+      2'b01: room = room_two;
+      2'b10: room = room_two;
+      default: room = room_three;
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

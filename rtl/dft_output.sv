@@ -33,6 +33,7 @@ module dft_output #(
 
   output logic                               slot_request,
   output logic                               beat_done,
+  output logic                               held_beat_done,
   output logic                               frame_done,
   output logic                               sat_frame,
   output logic                               output_empty
@@ -186,23 +187,35 @@ module dft_output #(
   assign load_out = ~out_valid | handshake;
 
   // Sample storage
+  // Every captured sample is written at the write pointer, which only moves
+  // when the sample stays. A bypassed sample lands in a free entry, so
+  // m_axis_tready never reaches the storage enables.
   logic [ENTRY_W-1:0] storage [DEPTH];
   logic [3:0]         write_pointer;
   logic [3:0]         read_pointer;
   logic [4:0]         count;
+  logic               stored;
   logic               from_storage;
   logic               bypass;
   logic               write;
 
-  assign from_storage = load_out & (count != 5'd0);
-  assign bypass = load_out & (count == 5'd0) & capture_valid;
+  assign stored = count != 5'd0;
+  assign from_storage = load_out & stored;
+  assign bypass = load_out & ~stored & capture_valid;
   assign write = capture_valid & ~bypass;
 
   always_ff @(posedge clk) begin
-    if (write) begin
+    if (capture_valid) begin
       storage[write_pointer] <= capture_entry;
     end
   end
+
+  // Count both outcomes of the port and let load_out pick one late
+  logic [4:0] count_loaded;
+  logic [4:0] count_held;
+
+  assign count_loaded = count + {4'd0, capture_valid & stored} - {4'd0, stored};
+  assign count_held = count + {4'd0, capture_valid};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -216,7 +229,7 @@ module dft_output #(
       if (from_storage) begin
         read_pointer <= read_pointer + 4'd1;
       end
-      count <= count + {4'd0, write} - {4'd0, from_storage};
+      count <= load_out ? count_loaded : count_held;
     end
   end
 
@@ -226,12 +239,8 @@ module dft_output #(
       out_valid <= 1'b0;
       out_entry <= '0;
     end else if (load_out) begin
-      out_valid <= from_storage | bypass;
-      if (from_storage) begin
-        out_entry <= storage[read_pointer];
-      end else if (bypass) begin
-        out_entry <= capture_entry;
-      end
+      out_valid <= stored | capture_valid;
+      out_entry <= stored ? storage[read_pointer] : capture_entry;
     end
   end
 
@@ -279,15 +288,28 @@ module dft_output #(
     end
   end
 
+  // Mark a beat that the sink holds back
+  logic beat_waiting;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_waiting <= 1'b0;
+    end else begin
+      beat_waiting <= m_axis_tvalid & ~m_axis_tready;
+    end
+  end
+
   // Report beats and frames
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beat_done <= 1'b0;
+      held_beat_done <= 1'b0;
       frame_done <= 1'b0;
       sat_frame <= 1'b0;
       output_empty <= 1'b1;
     end else begin
       beat_done <= handshake;
+      held_beat_done <= handshake & beat_waiting;
       frame_done <= last_taken;
       sat_frame <= last_taken & (sat_flag[out_id] | sat_set[out_id]);
       output_empty <= ~capture_valid & (count == 5'd0) & ~out_valid;

@@ -180,8 +180,8 @@ module dft_sequencer
 
   // Work out the plan of the next frame
   // One stage a step. Block sizes and twiddle exponents run forward from stage
-  // 1, read jumps backward from stage 7, and the phase steps trail the
-  // exponents by two steps.
+  // 1, read jumps backward from stage 7 and trail by one step, and the phase
+  // steps trail the exponents by three steps.
   logic [3:0]         plan_step;
   logic               plan_ready;
   logic [11:0]        plan_n;
@@ -209,24 +209,21 @@ module dft_sequencer
   logic [42:0]        inv_base;
   logic [4:0]         inv_shift;
   logic [33:0]        inv_shifted;
+  logic [33:0]        inv_rounding;
   logic [14:0]        jump_span;
-  logic [2:0]         radix_of [0:7];
+  logic [14:0]        jump_span_held;
+  logic [2:0]         jump_stage;
+  logic [20:0]        radix_forward;
+  logic [20:0]        radix_backward;
 
   assign plan_begin = take_head | (next_state == NEXT_FETCH_DATA);
   assign size_idx_b = next_size;
   assign forward_stage = 3'(plan_step - 4'd1);
   assign backward_stage = 3'(4'd9 - plan_step);
 
-  // Index the radices by stage, with stage 0 as a radix of 1 for idle steps
-  always_comb begin
-    radix_of[0] = 3'd1;
-    for (int stage = 1; stage <= STAGES; stage++) begin
-      radix_of[stage] = plan_radix[3*stage-1 -: 3];
-    end
-  end
-
-  assign forward_radix = radix_of[forward_stage];
-  assign backward_radix = radix_of[backward_stage];
+  // Take the radices from two shift registers, so no step decodes a stage
+  assign forward_radix = radix_forward[2:0];
+  assign backward_radix = radix_backward[20:18];
 
   always_comb begin
     exp_two_next = exp_two;
@@ -269,7 +266,7 @@ module dft_sequencer
       plan_ready <= 1'b0;
     end else if (start) begin
       plan_ready <= 1'b0;
-    end else if (plan_step == 4'd10) begin
+    end else if (plan_step == 4'd11) begin
       plan_step <= 4'd0;
       plan_ready <= 1'b1;
     end else if (plan_step != 4'd0) begin
@@ -284,6 +281,8 @@ module dft_sequencer
       plan_radix <= entry_radix_b;
       plan_shift <= entry_shift_b;
       plan_gain <= entry_gain_b;
+      radix_forward <= entry_radix_b;
+      radix_backward <= entry_radix_b;
       block_run <= 12'd1;
       span_run <= 12'd1;
       exp_two <= 4'd0;
@@ -296,17 +295,27 @@ module dft_sequencer
       exp_two <= exp_two_next;
       exp_three <= exp_three_next;
       exp_five <= exp_five_next;
-      jump[backward_stage] <= 13'(jump_span - 15'(plan_n));
+      radix_forward <= radix_forward >> 3;
+      radix_backward <= radix_backward << 3;
+      jump_span_held <= jump_span;
+      jump_stage <= backward_stage;
       span_run <= times_radix(span_run, backward_radix);
     end
+    if (plan_step >= 4'd3 && plan_step <= 4'd9) begin
+      jump[jump_stage] <= 13'(jump_span_held - 15'(plan_n));
+    end
 
-    // Round the 2^42 / (3^b 5^c) constant to 2^32 / Q, a step behind the lookup
+    // Round the 2^42 / (3^b 5^c) constant to 2^32 / Q
+    // The lookup, the shift and the rounding take a step each.
     if (plan_step >= 4'd3) begin
       inv_base <= inv_table[exp_three][exp_five];
       inv_shift <= 5'(exp_two) + 5'd9;
     end
     if (plan_step >= 4'd4) begin
-      phase_step[3'(plan_step - 4'd3)] <= 32'((inv_shifted + 34'd1) >> 1);
+      inv_rounding <= inv_shifted;
+    end
+    if (plan_step >= 4'd5) begin
+      phase_step[3'(plan_step - 4'd4)] <= 32'((inv_rounding + 34'd1) >> 1);
     end
     if (plan_step == 4'd2) begin
       plan_shift_sum <= 5'(plan_shift[1:0]) + 5'(plan_shift[3:2]) + 5'(plan_shift[5:4])

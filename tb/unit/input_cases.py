@@ -36,9 +36,9 @@ def record(op, value):
     return (op << 60) | value
 
 
-def mode(stall_percent=0, hold=0, delay=40, measure=0, fetch_percent=0):
+def mode(stall_percent=0, hold=0, delay=40, measure=0, fetch_percent=0, steady=0):
     return record(OP_MODE, stall_percent | (hold << 8) | (delay << 16) | (measure << 32)
-                  | (fetch_percent << 40))
+                  | (fetch_percent << 40) | (steady << 48))
 
 
 def sign_field(value, bits):
@@ -198,6 +198,26 @@ def input_cases(args):
         writer.good_frame(rng, 15, fixed_gap(0))
     writer.stimulus.append(mode(hold=0, delay=40))
     writer.stimulus.append(record(OP_DRAIN, 0))
+
+    # A sink that holds back beats and then releases them, with the source at
+    # one beat a cycle. The input must stay stopped until the held samples are
+    # down to 2 N_max, which the bench checks at the first beat after each
+    # release.
+    for size_index in (8, 27):
+        writer.stimulus.append(mode(hold=1, delay=40))
+        for frame in range(4):
+            writer.good_frame(rng, size_index, fixed_gap(0))
+        writer.stimulus.append(mode(hold=0, delay=40))
+        writer.stimulus.append(record(OP_DRAIN, 0))
+
+    # A sink that never holds a beat back, with the source at one beat a cycle
+    # and mixed sizes. The held samples pass 2 N_max and the lower limit must
+    # never apply.
+    writer.stimulus.append(mode(delay=40, steady=1))
+    for frame in range(16):
+        writer.good_frame(rng, int(rng.integers(0, 24)), fixed_gap(0))
+    writer.stimulus.append(record(OP_DRAIN, 0))
+    writer.stimulus.append(mode(delay=40))
 
     # Transforms of 10,000 beats that are dropped, one with a size index of 53
     # and one of 12 samples without tlast, between frames of 300 with the sink

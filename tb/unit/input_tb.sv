@@ -74,6 +74,7 @@ module input_tb #(
   logic [5:0]   size_idx_a;
   logic [11:0]  size_n_a;
   logic         beat_done = 1'b0;
+  logic         held_beat_done = 1'b0;
   logic         write_request;
   logic [10:0]  write_word;
   logic [127:0] write_data;
@@ -126,6 +127,7 @@ module input_tb #(
     .size_idx_a     (size_idx_a),
     .size_n_a       (size_n_a),
     .beat_done      (beat_done),
+    .held_beat_done (held_beat_done),
     .write_request  (write_request),
     .write_word     (write_word),
     .write_data     (write_data),
@@ -213,6 +215,7 @@ module input_tb #(
   int  sink_delay = 40;
   bit  measure = 1'b0;
   bit  stop_check = 1'b0;
+  bit  steady_check = 1'b0;
 
   always_ff @(posedge clk) begin
     slot_request <= ($urandom_range(99) >= stall_percent);
@@ -244,9 +247,15 @@ module input_tb #(
   bit          store_expected = 1'b0;
   bit          beat_kept = 1'b0;
   int          dropped_beats = 0;
+  bit          backlog_model = 1'b0;
+  int          backlog_age = 0;
+  bit          drain_pending = 1'b0;
+  int          drain_checks = 0;
+  int          steady_above = 0;
 
+  // The unit applies the lower limit two cycles after the held beat is taken
   function automatic int limit_model();
-    return 2 * largest_model + INPUT_LIMIT_EXTRA;
+    return 2 * largest_model + ((backlog_model && backlog_age >= 2) ? 0 : INPUT_LIMIT_EXTRA);
   endfunction
 
   always @(posedge clk) begin
@@ -288,6 +297,20 @@ module input_tb #(
 
       if (accept) begin
         last_accept_cycle = cycle;
+
+        // The first beat after a release finds the backlog drained
+        if (drain_pending && backlog_age >= 2) begin
+          if (held_model > 2 * largest_model) begin
+            fail($sformatf("input resumed after back-pressure with %0d samples held, N_max %0d", held_model,
+                           largest_model));
+          end
+          drain_checks++;
+          drain_pending = 1'b0;
+        end
+        if (steady_check && held_model >= 2 * largest_model && largest_model > 0) begin
+          steady_above++;
+        end
+
         if (port_state == PORT_BETWEEN && size < SIZES && !s_axis_tlast) begin
           if (table_words[size][11:0] > largest_model) begin
             largest_model = table_words[size][11:0];
@@ -345,6 +368,23 @@ module input_tb #(
       if (beat_done) begin
         held_model--;
       end
+
+      // Follow the lower limit after back-pressure
+      if (held_beat_done && held_model > 2 * largest_model) begin
+        if (!backlog_model) begin
+          backlog_age = 0;
+        end
+        backlog_model = 1'b1;
+        drain_pending = 1'b1;
+      end else if (backlog_model) begin
+        backlog_age++;
+      end
+      if (backlog_model && held_model <= 2 * largest_model) begin
+        backlog_model = 1'b0;
+      end
+      if (steady_check && dut_input.backlog) begin
+        fail("lower limit applied with a sink that never held a beat back");
+      end
       if (len_err) begin
         len_errors_seen++;
       end
@@ -394,6 +434,7 @@ module input_tb #(
   } sink_entry_t;
 
   sink_entry_t sink_queue [$];
+  bit          sink_held_back = 1'b0;
   int          in_flight = 0;
   int          in_flight_max = 0;
   longint      last_desc_cycle = 0;
@@ -402,13 +443,21 @@ module input_tb #(
     if (!rst_n) begin
       sink_queue.delete();
       beat_done <= 1'b0;
+      held_beat_done <= 1'b0;
       frame_done <= 1'b0;
+      sink_held_back = 1'b0;
       in_flight = 0;
     end else begin
       beat_done <= 1'b0;
+      held_beat_done <= 1'b0;
       frame_done <= 1'b0;
+      if (sink_hold && sink_queue.size() > 0 && sink_queue[0].ready_at <= cycle) begin
+        sink_held_back = 1'b1;
+      end
       if (!sink_hold && sink_queue.size() > 0 && sink_queue[0].ready_at <= cycle) begin
         beat_done <= 1'b1;
+        held_beat_done <= sink_held_back;
+        sink_held_back = 1'b0;
         frame_done <= sink_queue[0].last;
         if (sink_queue[0].last) begin
           in_flight--;
@@ -619,6 +668,8 @@ module input_tb #(
     port_state = PORT_BETWEEN;
     held_model = 0;
     largest_model = 0;
+    backlog_model = 1'b0;
+    drain_pending = 1'b0;
     frame_last_beat.delete();
     for (int frame = 0; frame < stream_frame; frame++) frame_last_beat.push_back(0);
 
@@ -676,6 +727,10 @@ module input_tb #(
           sink_hold = word[8];
           sink_delay = word[31:16];
           measure = word[32];
+          if (steady_check && !word[48] && steady_above == 0) begin
+            fail("the held samples never passed 2 N_max with a steady sink");
+          end
+          steady_check = word[48];
         end
         OP_ENABLE: input_enable = word[0];
         OP_RESET: begin
@@ -720,6 +775,9 @@ module input_tb #(
       fail($sformatf("errors seen: length %0d size %0d, expected %0d %0d", len_errors_seen, size_errors_seen,
                      len_errors_model, size_errors_model));
     end
+    if (drain_checks < 3) begin
+      fail($sformatf("the input resumed after back-pressure %0d times", drain_checks));
+    end
     if (hold_checks < 2) begin
       fail($sformatf("the held-sample limit was reached %0d times", hold_checks));
     end
@@ -748,6 +806,8 @@ module input_tb #(
              latency_max, latency_count);
     $display("ring wraps %0d, limit checks %0d, most frames in flight %0d, longest unexplained tready low %0d",
              ring_wraps, hold_checks, in_flight_max, low_run_max);
+    $display("resumes after back-pressure %0d, steady-sink beats accepted above 2 N_max %0d", drain_checks,
+             steady_above);
     $display("dropped beats %0d, descriptor lanes rewritten %0d %0d %0d %0d, fetched %0d %0d %0d %0d",
              dropped_beats, rewrite_lanes[0], rewrite_lanes[1], rewrite_lanes[2], rewrite_lanes[3],
              fetch_lanes[0], fetch_lanes[1], fetch_lanes[2], fetch_lanes[3]);

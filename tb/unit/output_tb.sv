@@ -36,6 +36,7 @@ module output_tb #(
   logic        m_axis_tready = 1'b0;
   logic        slot_request;
   logic        beat_done;
+  logic        held_beat_done;
   logic        frame_done;
   logic        sat_frame;
   logic        output_empty;
@@ -79,6 +80,7 @@ module output_tb #(
     .m_axis_tready(m_axis_tready),
     .slot_request (slot_request),
     .beat_done    (beat_done),
+    .held_beat_done(held_beat_done),
     .frame_done   (frame_done),
     .sat_frame    (sat_frame),
     .output_empty (output_empty)
@@ -121,6 +123,8 @@ module output_tb #(
   int  stall_slots = 0;
   int  beat_done_count = 0;
   int  handshakes = 0;
+  int  held_done_count = 0;
+  bit  held_expected = 1'b0;
   int  ready_percent = 100;
   bit  traffic_on = 1'b0;
   bit  ready_always = 1'b1;
@@ -336,6 +340,7 @@ module output_tb #(
   always @(posedge clk) begin
     if (!rst_n) begin
       waiting <= 1'b0;
+      held_expected <= 1'b0;
     end else begin
       // Check the handshake against the reference
       if (m_axis_tvalid && m_axis_tready) begin
@@ -381,6 +386,15 @@ module output_tb #(
           fail("beat changed while it waited");
         end
       end
+      // Report a held beat only when the sink takes it
+      if (held_beat_done !== held_expected) begin
+        fail($sformatf("held_beat_done %b, expected %b", held_beat_done, held_expected));
+      end
+      if (held_beat_done) begin
+        held_done_count++;
+      end
+      held_expected <= m_axis_tvalid && m_axis_tready && waiting;
+
       waiting <= m_axis_tvalid && !m_axis_tready;
       last_data <= m_axis_tdata;
       last_user <= m_axis_tuser;
@@ -455,7 +469,15 @@ module output_tb #(
     ready_always = always_ready;
     ready_percent = percent;
     settle_until = cycle + 100;
+    held_done_count = 0;
     repeat (cycles) @(posedge clk);
+    if (always_ready && held_done_count != 0) begin
+      fail($sformatf("%0d held beats reported with the sink always ready", held_done_count));
+    end
+    if (!always_ready && held_done_count == 0) begin
+      fail("no held beat reported with a stalling sink");
+    end
+    $display("  held beats taken %0d", held_done_count);
     $display("  beats %0d, frames %0d, saturated frames %0d, highest storage level %0d, stalled slots %0d",
              beats, frames_out, sat_frames_out, max_count, stall_slots);
   endtask
