@@ -243,8 +243,11 @@ module dft_stage_sram #(
   logic [1:0]      frame_shift;
   logic [11:0]     frame_n;
   logic [ID_W-1:0] frame_id;
+  logic [11:0]     frame_last_element;
+  logic [2:0]      frame_last_block;
   logic [11:0]     element;
   logic [2:0]      block;
+  logic            element_wrap;
   logic [2:0]      sample_radix;
   logic [11:0]     sample_p;
   logic [1:0]      sample_shift;
@@ -259,7 +262,20 @@ module dft_stage_sram #(
   assign sample_id = in_first ? head_id : frame_id;
   assign sample_element = in_first ? '0 : element;
   assign sample_block = in_first ? '0 : block;
-  assign sample_sweep = in_valid & (sample_block == sample_radix - 3'd1);
+
+  // Take the head sums in the first cycle of the slot
+  logic [11:0]       head_last_element;
+  logic [TIME_W-1:0] head_span;
+
+  always_ff @(posedge clk) begin
+    head_last_element <= head_p - 12'd1;
+    head_span <= TIME_W'(head_n) + TIME_W'(position) + TIME_W'(2 * WS);
+  end
+
+  // Compare against the last element and block kept from the first sample,
+  // to keep the plan FIFO head off the subtractors.
+  assign element_wrap = in_first ? (head_p == 12'd1) : (element == frame_last_element);
+  assign sample_sweep = in_valid & (in_first ? (head_radix == 3'd1) : (block == frame_last_block));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -268,6 +284,8 @@ module dft_stage_sram #(
       frame_shift <= '0;
       frame_n <= '0;
       frame_id <= '0;
+      frame_last_element <= '0;
+      frame_last_block <= '0;
       element <= '0;
       block <= '0;
     end else if (slot_end && in_valid) begin
@@ -277,8 +295,10 @@ module dft_stage_sram #(
         frame_shift <= head_shift;
         frame_n <= head_n;
         frame_id <= head_id;
+        frame_last_element <= head_last_element;
+        frame_last_block <= head_radix - 3'd1;
       end
-      if (sample_element == sample_p - 12'd1) begin
+      if (element_wrap) begin
         element <= '0;
         block <= sample_sweep ? 3'd0 : sample_block + 3'd1;
       end else begin
@@ -406,7 +426,7 @@ module dft_stage_sram #(
       arrival_time <= now + TIME_W'(LATENCY);
       arrival_need <= {1'b0, tail} - (TIME_W + 1)'(LATENCY - 1);
       arrival_triple <= (TIME_W'(head_p) << 1) + TIME_W'(head_p);
-      arrival_span <= TIME_W'(head_n) + TIME_W'(position) + TIME_W'(2 * WS);
+      arrival_span <= head_span;
       arrival_lead <= TIME_W'(position) + TIME_W'(STREAM_LEAD);
     end
   end
@@ -459,13 +479,26 @@ module dft_stage_sram #(
     end
   end
 
+  // Register the decision in every cycle
+  // Its inputs change only on slot_end edges, so the copy taken at the end of
+  // the first cycle of a slot is exact when the slot ends.
+  logic [TIME_W-1:0] decided_start;
+  logic [1:0]        decided_mode;
+  logic [TIME_W-1:0] decided_tail;
+
+  always_ff @(posedge clk) begin
+    decided_start <= out_start;
+    decided_mode <= arrival_mode;
+    decided_tail <= effective_delay + TIME_W'(LATENCY - 4) + TIME_W'(frame_n);
+  end
+
   // Count down to the last scheduled output
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tail <= '0;
     end else if (slot_end) begin
       if (arrival) begin
-        tail <= effective_delay + TIME_W'(LATENCY - 4) + TIME_W'(frame_n);
+        tail <= decided_tail;
       end else if (tail != '0) begin
         tail <= tail - 1'b1;
       end
@@ -910,18 +943,23 @@ module dft_stage_sram #(
   logic                      setup_take;
   logic                      begin_frame;
 
-  assign memory_frame = (arrival_mode != MODE_DIRECT_ALL);
-  assign setup_record = records[record_setup];
+  assign memory_frame = (decided_mode != MODE_DIRECT_ALL);
   assign emit_record = records[record_emit];
+
+  // Copy the setup record in every cycle, valid when the slot ends
+  always_ff @(posedge clk) begin
+    setup_record <= records[record_setup];
+  end
+
   assign setup_ready = (records_waiting != '0);
   assign setup_skip = setup_ready & (setup_record.mode == MODE_DIRECT_ALL);
 
   always_ff @(posedge clk) begin
     if (slot_end && arrival) begin
       records[record_write] <= '{
-        start: out_start,
+        start: decided_start,
         n: frame_n,
-        mode: arrival_mode,
+        mode: decided_mode,
         id: frame_id,
         channel: next_channel,
         word: arrival_word,
@@ -1034,10 +1072,32 @@ module dft_stage_sram #(
   logic            next_direct;
   logic            next_channel_select;
 
-  assign begin_frame = (emit_left == '0) & (records_stored != '0) & (emit_record.start == now + TIME_W'(1));
-  assign next_mode = begin_frame ? emit_record.mode : emit_mode;
-  assign next_id = begin_frame ? emit_record.id : emit_id;
-  assign next_channel_select = begin_frame ? emit_record.channel : emit_channel;
+  // Look up the head record in the first cycle of the slot
+  logic            begin_ready;
+  logic [1:0]      head_mode;
+  logic [ID_W-1:0] head_record_id;
+  logic            head_channel;
+  logic [11:0]     head_left;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      begin_ready <= 1'b0;
+    end else begin
+      begin_ready <= (emit_left == '0) & (records_stored != '0) & (emit_record.start == now + TIME_W'(1));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    head_mode <= emit_record.mode;
+    head_record_id <= emit_record.id;
+    head_channel <= emit_record.channel;
+    head_left <= emit_record.n - 12'd1;
+  end
+
+  assign begin_frame = begin_ready;
+  assign next_mode = begin_frame ? head_mode : emit_mode;
+  assign next_id = begin_frame ? head_record_id : emit_id;
+  assign next_channel_select = begin_frame ? head_channel : emit_channel;
   assign next_direct = (next_mode == MODE_DIRECT_ALL)
                        || (next_mode == MODE_DIRECT_FIRST && pipe_sweep[PIPE] && pipe_id[PIPE] == next_id);
 
@@ -1051,10 +1111,10 @@ module dft_stage_sram #(
       out_first <= 1'b0;
     end else if (slot_end) begin
       if (begin_frame) begin
-        emit_left <= emit_record.n - 12'd1;
-        emit_mode <= emit_record.mode;
-        emit_id <= emit_record.id;
-        emit_channel <= emit_record.channel;
+        emit_left <= head_left;
+        emit_mode <= head_mode;
+        emit_id <= head_record_id;
+        emit_channel <= head_channel;
         out_valid <= 1'b1;
         out_first <= 1'b1;
       end else if (emit_left != '0) begin
@@ -1277,6 +1337,23 @@ module dft_stage_sram #(
                         linear(stream_lane_word[stream], stream_lane_index[stream]), expected);
         end
       end
+    end
+  end
+
+  // Registered decisions equal to the direct ones
+  always_ff @(posedge clk) begin
+    if (rst_n && slot_end) begin
+      assert (setup_record == records[record_setup]) else $error("stage %0d: stale setup record", STAGE);
+      if (take) begin
+        assert (head_last_element == head_p - 12'd1 && head_span == TIME_W'(head_n) + TIME_W'(position) + TIME_W'(2 * WS))
+          else $error("stage %0d: plan changed in the slot of its first sample", STAGE);
+      end
+      if (arrival) begin
+        assert (decided_start == out_start && decided_mode == arrival_mode)
+          else $error("stage %0d: stale output decision", STAGE);
+      end
+      assert (begin_ready == ((emit_left == '0) && (records_stored != '0) && (emit_record.start == now + TIME_W'(1))))
+        else $error("stage %0d: stale output start", STAGE);
     end
   end
 

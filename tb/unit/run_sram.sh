@@ -30,18 +30,47 @@ sources=(
   "$root/tb/unit/stage_sram_tb.sv"
 )
 
+# Override the unit latencies of the package for this build
+# The real butterfly and twiddle unit keep their own pipelines, and bench
+# shims delay their outputs up to the overridden latencies.
+defines=()
+suffix=
+if [ -n "${BUTTERFLY_LATENCY:-}${TWIDDLE_LATENCY:-}" ]; then
+  core_butterfly=$(sed -n 's/.*BUTTERFLY_LATENCY = \([0-9]*\);.*/\1/p' "$root/rtl/dft_pkg.sv")
+  core_twiddle=$(sed -n 's/.*localparam int TWIDDLE_LATENCY = \([0-9]*\);.*/\1/p' "$root/rtl/dft_pkg.sv")
+  butterfly=${BUTTERFLY_LATENCY:-$core_butterfly}
+  twiddle=${TWIDDLE_LATENCY:-$core_twiddle}
+  suffix=_b${butterfly}_t${twiddle}
+  shim=$build/shim$suffix
+  mkdir -p "$shim"
+  sed -e "s/BUTTERFLY_LATENCY = [0-9]*;/BUTTERFLY_LATENCY = $butterfly;/" \
+      -e "s/localparam int TWIDDLE_LATENCY = [0-9]*;/localparam int TWIDDLE_LATENCY = $twiddle;/" \
+      "$root/rtl/dft_pkg.sv" > "$shim/dft_pkg.sv"
+  sed 's/^module dft_butterfly /module dft_butterfly_core /' "$root/rtl/dft_butterfly.sv" > "$shim/dft_butterfly.sv"
+  sed 's/^module dft_twiddle /module dft_twiddle_core /' "$root/rtl/dft_twiddle.sv" > "$shim/dft_twiddle.sv"
+  for index in "${!sources[@]}"; do
+    case "${sources[$index]}" in
+      */rtl/dft_pkg.sv|*/rtl/dft_butterfly.sv|*/rtl/dft_twiddle.sv)
+        sources[$index]=$shim/$(basename "${sources[$index]}") ;;
+    esac
+  done
+  defines=(+define+STAGE_SRAM_LATENCY_SHIM +define+CORE_BUTTERFLY_LATENCY="$core_butterfly"
+           +define+CORE_TWIDDLE_LATENCY="$core_twiddle")
+  echo "== butterfly latency $butterfly cycles (core $core_butterfly), twiddle latency $twiddle slots (core $core_twiddle)"
+fi
+
 status=0
 for stage in $stages; do
   if [ "$stage" = 7 ]; then hold=${HOLD7:-36}; else hold=${HOLD:-12}; fi
   for width in $widths; do
-    work=$build/s${stage}_w${width}
+    work=$build/s${stage}_w${width}${suffix}
     mkdir -p "$work"
 
     echo "== stage $stage, W = $width: building"
     if ! verilator --binary --timing --assert -j 2 --timescale 1ns/1ps \
         -Wno-fatal -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND -Wno-INITIALDLY \
         --x-assign unique --x-initial unique \
-        --top-module stage_sram_tb -GW="$width" -GSTAGE="$stage" -GH_MIN="$hold" \
+        "${defines[@]}" --top-module stage_sram_tb -GW="$width" -GSTAGE="$stage" -GH_MIN="$hold" \
         --Mdir "$work/obj" -o stage_sram_tb "${sources[@]}" > "$work/build.log" 2>&1; then
       echo "build failed, see $work/build.log"
       tail -n 20 "$work/build.log"

@@ -317,3 +317,158 @@ module stage_sram_tb #(
   end
 
 endmodule
+
+`ifdef STAGE_SRAM_LATENCY_SHIM
+
+// Butterfly stretched to the package latency
+module dft_butterfly #(
+  parameter int W = 16,
+  parameter int MAX_RADIX = 5
+) (
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                in_valid,
+  input  logic [2:0]          radix,
+  input  logic [1:0]          shift,
+  input  logic signed [W-1:0] z_re [0:4],
+  input  logic signed [W-1:0] z_im [0:4],
+  output logic                out_valid,
+  output logic signed [W-1:0] y_re [0:4],
+  output logic signed [W-1:0] y_im [0:4],
+  output logic                sat
+);
+
+  localparam int EXTRA = dft_pkg::BUTTERFLY_LATENCY - `CORE_BUTTERFLY_LATENCY;
+
+  logic                core_valid;
+  logic signed [W-1:0] core_re [0:4];
+  logic signed [W-1:0] core_im [0:4];
+  logic                core_sat;
+  logic                delay_valid [0:EXTRA];
+  logic signed [W-1:0] delay_re [0:EXTRA][0:4];
+  logic signed [W-1:0] delay_im [0:EXTRA][0:4];
+  logic                delay_sat [0:EXTRA];
+
+  dft_butterfly_core #(
+    .W        (W),
+    .MAX_RADIX(MAX_RADIX)
+  ) u_core (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .in_valid (in_valid),
+    .radix    (radix),
+    .shift    (shift),
+    .z_re     (z_re),
+    .z_im     (z_im),
+    .out_valid(core_valid),
+    .y_re     (core_re),
+    .y_im     (core_im),
+    .sat      (core_sat)
+  );
+
+  // Delay every output by the extra cycles
+  always_comb begin
+    delay_valid[0] = core_valid;
+    delay_re[0] = core_re;
+    delay_im[0] = core_im;
+    delay_sat[0] = core_sat;
+  end
+
+  for (genvar index = 1; index <= EXTRA; index++) begin : g_delay
+    always_ff @(posedge clk) begin
+      delay_valid[index] <= rst_n & delay_valid[index-1];
+      delay_re[index] <= delay_re[index-1];
+      delay_im[index] <= delay_im[index-1];
+      delay_sat[index] <= delay_sat[index-1];
+    end
+  end
+
+  assign out_valid = delay_valid[EXTRA];
+  assign y_re = delay_re[EXTRA];
+  assign y_im = delay_im[EXTRA];
+  assign sat = delay_sat[EXTRA];
+
+endmodule
+
+// Twiddle unit stretched to the package latency
+module dft_twiddle #(
+  parameter int W = 16,
+  parameter bit REQUANT = 0
+) (
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                phase,
+  input  logic                slot_end,
+  input  logic                test_hold,
+  input  logic                frame_first,
+  input  logic                in_valid,
+  input  logic signed [W-1:0] in_re,
+  input  logic signed [W-1:0] in_im,
+  input  logic [2:0]          plan_radix,
+  input  logic [11:0]         plan_p,
+  input  logic [31:0]         plan_inv_q,
+  input  logic                tw_we,
+  input  logic [7:0]          tw_addr,
+  input  logic [63:0]         tw_wdata,
+  output logic                out_valid,
+  output logic signed [W-1:0] out_re,
+  output logic signed [W-1:0] out_im,
+  output logic                sat
+);
+
+  localparam int EXTRA = dft_pkg::TWIDDLE_LATENCY - `CORE_TWIDDLE_LATENCY;
+
+  logic                delay_valid [0:EXTRA];
+  logic signed [W-1:0] delay_re [0:EXTRA];
+  logic signed [W-1:0] delay_im [0:EXTRA];
+  logic                delay_sat [0:EXTRA];
+
+  dft_twiddle_core #(
+    .W      (W),
+    .REQUANT(REQUANT)
+  ) u_core (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .phase      (phase),
+    .slot_end   (slot_end),
+    .test_hold  (test_hold),
+    .frame_first(frame_first),
+    .in_valid   (in_valid),
+    .in_re      (in_re),
+    .in_im      (in_im),
+    .plan_radix (plan_radix),
+    .plan_p     (plan_p),
+    .plan_inv_q (plan_inv_q),
+    .tw_we      (tw_we),
+    .tw_addr    (tw_addr),
+    .tw_wdata   (tw_wdata),
+    .out_valid  (delay_valid[0]),
+    .out_re     (delay_re[0]),
+    .out_im     (delay_im[0]),
+    .sat        (delay_sat[0])
+  );
+
+  // Delay every output by the extra slots
+  for (genvar index = 1; index <= EXTRA; index++) begin : g_delay
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        delay_valid[index] <= 1'b0;
+      end else if (slot_end) begin
+        delay_valid[index] <= delay_valid[index-1];
+      end
+      if (slot_end) begin
+        delay_re[index] <= delay_re[index-1];
+        delay_im[index] <= delay_im[index-1];
+        delay_sat[index] <= delay_sat[index-1];
+      end
+    end
+  end
+
+  assign out_valid = delay_valid[EXTRA];
+  assign out_re = delay_re[EXTRA];
+  assign out_im = delay_im[EXTRA];
+  assign sat = delay_sat[EXTRA];
+
+endmodule
+
+`endif
