@@ -17,8 +17,8 @@ module dft_butterfly #(
   output logic                sat
 );
 
-  // Results come LATENCY cycles after in_valid and hold until the cycle
-  // after the next in_valid, so a new set may follow every second cycle.
+  // The inputs are read only in the in_valid cycle. Results come LATENCY
+  // cycles later and hold until the third cycle after the next in_valid.
   /* verilator lint_off UNUSEDPARAM */
   localparam int LATENCY = dft_pkg::BUTTERFLY_LATENCY;
   /* verilator lint_on UNUSEDPARAM */
@@ -27,20 +27,15 @@ module dft_butterfly #(
   // radix 3 and 5 stay below 2^(W + 17) in magnitude.
   localparam int SUM_W = W + 3;
   localparam int WIDE_W = W + 18;
-
-  // Constants of radix 3 and 5
-  // Radix 5 uses C1 t1 + C2 t2 = -2^13 (t1 + t2) + 18318 (t1 - t2) and
-  // S1 t3 + S2 t4 = 11903 t3 + 19261 (t3 + t4), with S2 t3 - S1 t4 =
-  // 19261 (t3 + t4) - 50425 t4. Both forms are exact in integers, so the
-  // results equal the direct sums bit for bit with half the multipliers.
-  localparam logic signed [WIDE_W-1:0] K3 = WIDE_W'(28378);
-  localparam logic signed [WIDE_W-1:0] C_DIFF = WIDE_W'(18318);
-  localparam logic signed [WIDE_W-1:0] S_DIFF = WIDE_W'(11903);
-  localparam logic signed [WIDE_W-1:0] S2 = WIDE_W'(19261);
-  localparam logic signed [WIDE_W-1:0] S_SUM = WIDE_W'(50425);
+  localparam int TERMS = 9;
+  localparam int ROUNDS = 4;
 
   localparam logic signed [W-1:0] MAX_VALUE = {1'b0, {(W - 1){1'b1}}};
   localparam logic signed [W-1:0] MIN_VALUE = {1'b1, {(W - 1){1'b0}}};
+
+  typedef logic [WIDE_W-1:0] wide_t;
+  typedef logic [1:0][WIDE_W-1:0] pair_t;
+  typedef logic [TERMS-1:0][WIDE_W-1:0] terms_t;
 
   // Saturate to W bits
   function automatic logic signed [W-1:0] clamp(input logic signed [SUM_W-1:0] value);
@@ -54,6 +49,74 @@ module dft_butterfly #(
 
   function automatic logic clamps(input logic signed [SUM_W-1:0] value);
     return (value > SUM_W'(MAX_VALUE)) || (value < SUM_W'(MIN_VALUE));
+  endfunction
+
+  // Scale a pre-added value by a power of two
+  function automatic wide_t scaled(input logic signed [SUM_W-1:0] value, input int power);
+    wide_t extended;
+    extended = WIDE_W'(value);
+    return extended << power;
+  endfunction
+
+  // Scale and invert
+  // The inverse is the negated term less 2^power, which the tree's constant
+  // term puts back.
+  function automatic wide_t inverted(input logic signed [SUM_W-1:0] value, input int power);
+    wide_t extended;
+    extended = ~WIDE_W'(value);
+    return extended << power;
+  endfunction
+
+  // Add three vectors without carry propagation
+  function automatic pair_t add3(input wide_t a, input wide_t b, input wide_t c, input logic carry_in);
+    pair_t result;
+    result[0] = a ^ b ^ c;
+    result[1] = {(a[WIDE_W-2:0] & b[WIDE_W-2:0]) | (a[WIDE_W-2:0] & c[WIDE_W-2:0])
+                 | (b[WIDE_W-2:0] & c[WIDE_W-2:0]), carry_in};
+    return result;
+  endfunction
+
+  // Reduce the first count terms to a sum and a carry vector
+  function automatic pair_t compress(input terms_t terms, input int count);
+    terms_t level;
+    terms_t next;
+    pair_t  part;
+    int     live;
+    level = terms;
+    live = count;
+    for (int round = 0; round < ROUNDS; round++) begin
+      next = level;
+      if (live > 2) begin
+        for (int group = 0; group < TERMS / 3; group++) begin
+          if (group < live / 3) begin
+            part = add3(level[3 * group], level[3 * group + 1], level[3 * group + 2], 1'b0);
+            next[2 * group] = part[0];
+            next[2 * group + 1] = part[1];
+          end
+        end
+        for (int rest = 0; rest < 2; rest++) begin
+          if (rest < live % 3) begin
+            next[2 * (live / 3) + rest] = level[3 * (live / 3) + rest];
+          end
+        end
+        live = 2 * (live / 3) + live % 3;
+      end
+      level = next;
+    end
+    return {level[1], level[0]};
+  endfunction
+
+  // Add two pairs, or subtract the second
+  // Both carry vectors have a free low bit, which takes the +2 of the
+  // negated pair.
+  function automatic pair_t combine(input pair_t left, input pair_t right, input logic negate);
+    pair_t first;
+    wide_t right_sum;
+    wide_t right_carry;
+    right_sum = negate ? ~right[0] : right[0];
+    right_carry = negate ? ~right[1] : right[1];
+    first = add3(left[0], left[1], right_sum, negate);
+    return add3(first[0], first[1], right_carry, negate);
   endfunction
 
   // Decode radix
@@ -83,17 +146,19 @@ module dft_butterfly #(
   assign offset = (shift == 2'd0) ? '0 : SUM_W'(1) <<< (shift - 2'd1);
 
   // Pre-add both halves
-  // The real outputs are built in one cycle and the imaginary outputs in
-  // the next. The terms that enter the real outputs
-  // through j carry the imaginary parts negated, which the pre-adders give
-  // for free by swapping their operands.
+  // Part 0 builds the real outputs, part 1 the imaginary outputs. The terms
+  // that enter through j carry the other part negated, which the pre-adders
+  // give for free by swapping their operands.
   logic signed [SUM_W-1:0] pre_head_sum [2];
   logic signed [SUM_W-1:0] pre_head_diff [2];
   logic signed [SUM_W-1:0] pre_outer_sum [2];
-  logic signed [SUM_W-1:0] pre_outer_diff [2];
   logic signed [SUM_W-1:0] pre_pair_diff [2];
+  /* verilator lint_off UNUSEDSIGNAL */
+  // Unread when MAX_RADIX is below 5
+  logic signed [SUM_W-1:0] pre_outer_diff [2];
   logic signed [SUM_W-1:0] pre_cross_sum [2];
   logic signed [SUM_W-1:0] pre_inner_diff [2];
+  /* verilator lint_on UNUSEDSIGNAL */
 
   always_comb begin
     for (int part = 0; part < 2; part++) begin
@@ -116,8 +181,6 @@ module dft_butterfly #(
       logic signed [SUM_W-1:0] e0;
 
       // Mask unused inputs
-      // Part 0 builds the real outputs from the real parts (x) and the
-      // imaginary parts (v), part 1 the imaginary outputs the other way round.
       x0 = SUM_W'((part == 0) ? z_re[0] : z_im[0]);
       x1 = use1 ? SUM_W'((part == 0) ? z_re[1] : z_im[1]) : '0;
       x2 = use2 ? SUM_W'((part == 0) ? z_re[2] : z_im[2]) : '0;
@@ -153,244 +216,330 @@ module dft_butterfly #(
         inner_turn = is5 ? v2 - v3 : '0;
       end
 
+      // Only radix 5 uses the cosine and the cross and inner sines
       pre_head_sum[part] = e0 + head_term;
       pre_head_diff[part] = e0 - head_term;
       pre_outer_sum[part] = pair_sum + inner_sum;
-      pre_outer_diff[part] = pair_sum - inner_sum;
+      pre_outer_diff[part] = is5 ? pair_sum - inner_sum : '0;
       pre_pair_diff[part] = pair_turn;
-      pre_cross_sum[part] = pair_turn + inner_turn;
+      pre_cross_sum[part] = is5 ? pair_turn + inner_turn : '0;
       pre_inner_diff[part] = inner_turn;
     end
   end
 
-  // Hold the imaginary half for one cycle
-  // The products of the real half are formed in the input cycle, those of
-  // the imaginary half in the next, so one set of multipliers serves both.
-  logic                    first_valid;
-  logic                    second_valid;
-  logic [2:0]              first_radix;
-  logic [1:0]              first_shift;
-  logic signed [SUM_W-1:0] wait_head_sum;
-  logic signed [SUM_W-1:0] wait_head_diff;
-  logic signed [SUM_W-1:0] wait_outer_sum;
-  logic signed [SUM_W-1:0] wait_outer_diff;
-  logic signed [SUM_W-1:0] wait_pair_diff;
-  logic signed [SUM_W-1:0] wait_cross_sum;
-  logic signed [SUM_W-1:0] wait_inner_diff;
+  // Register the pre-added values
+  logic                    added_valid;
+  logic                    summed_valid;
+  logic [2:0]              added_radix;
+  logic [1:0]              added_shift;
+  logic                    added_is5 [2];
+  logic signed [SUM_W-1:0] head_sum [2];
+  logic signed [SUM_W-1:0] head_diff [2];
+  logic signed [SUM_W-1:0] outer_sum [2];
+  logic signed [SUM_W-1:0] pair_diff [2];
+  logic signed [SUM_W-1:0] outer_diff [2];
+  logic signed [SUM_W-1:0] cross_sum [2];
+  logic signed [SUM_W-1:0] inner_diff [2];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      first_valid <= 1'b0;
-      second_valid <= 1'b0;
+      added_valid <= 1'b0;
+      summed_valid <= 1'b0;
+      out_valid <= 1'b0;
     end else begin
-      first_valid <= in_valid;
-      second_valid <= first_valid;
+      added_valid <= in_valid;
+      summed_valid <= added_valid;
+      out_valid <= summed_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (in_valid) begin
-      first_radix <= radix;
-      first_shift <= shift;
-      wait_head_sum <= pre_head_sum[1];
-      wait_head_diff <= pre_head_diff[1];
-      wait_outer_sum <= pre_outer_sum[1];
-      wait_outer_diff <= pre_outer_diff[1];
-      wait_pair_diff <= pre_pair_diff[1];
-      wait_cross_sum <= pre_cross_sum[1];
-      wait_inner_diff <= pre_inner_diff[1];
+      added_radix <= radix;
+      added_shift <= shift;
+      added_is5 <= '{is5, is5};
+      head_sum <= pre_head_sum;
+      head_diff <= pre_head_diff;
+      outer_sum <= pre_outer_sum;
+      pair_diff <= pre_pair_diff;
     end
   end
 
-  // Select the half for the multipliers
-  logic [2:0]              work_radix;
-  logic [1:0]              work_shift;
-  logic signed [SUM_W-1:0] head_sum;
-  logic signed [SUM_W-1:0] head_diff;
-  logic signed [SUM_W-1:0] outer_sum;
-  logic signed [SUM_W-1:0] outer_diff;
-  logic signed [SUM_W-1:0] pair_diff;
-  logic signed [SUM_W-1:0] cross_sum;
-  logic signed [SUM_W-1:0] inner_diff;
-  logic                    work_is5;
+  if (MAX_RADIX >= 5) begin : radix5_terms
+    always_ff @(posedge clk) begin
+      if (in_valid) begin
+        outer_diff <= pre_outer_diff;
+        cross_sum <= pre_cross_sum;
+        inner_diff <= pre_inner_diff;
+      end
+    end
+  end else begin : no_radix5_terms
+    assign outer_diff = '{default: '0};
+    assign cross_sum = '{default: '0};
+    assign inner_diff = '{default: '0};
+  end
+
+  // Form the rotated sums in carry-save form
+  // Radix 3 and 5 share the base 2^15 z0 - 2^k (sum of the others), with
+  // k = 14 for radix 3 and 13 for radix 5. Radix 5 writes C1 t1 + C2 t2 as
+  // -2^13 (t1 + t2) + 18318 (t1 - t2), S1 t3 + S2 t4 as 11903 t3 + 19261
+  // (t3 + t4) and S2 t3 - S1 t4 as 19261 (t3 + t4) - 50425 t4, which are
+  // exact in integers. Radix 3 puts K3 (z1 - z2) where radix 5 has 11903 t3.
+  // Each constant is taken in signed digits. Every half has its own copy of
+  // the radix 5 flag, which selects several hundred term bits.
+  logic                    added_round;
+  logic [2:0]              summed_radix;
+  logic [1:0]              summed_shift;
+  logic                    summed_is2;
+  logic                    summed_is3;
+  logic                    summed_is5;
+  logic signed [SUM_W-1:0] next_plain [2][4];
+  pair_t                   next_rotated [2][1:4];
+  logic signed [SUM_W-1:0] plain [2][4];
+  pair_t                   rotated [2][1:4];
+  logic signed [SUM_W-1:0] even_plain [2][2];
+  logic signed [SUM_W-1:0] odd_plain [2][2];
+  pair_t                   outer_rotated [2][2];
+  pair_t                   inner_rotated [2][2];
+
+  assign added_round = (added_shift == 2'd0);
 
   always_comb begin
-    if (first_valid) begin
-      work_radix = first_radix;
-      work_shift = first_shift;
-      head_sum = wait_head_sum;
-      head_diff = wait_head_diff;
-      outer_sum = wait_outer_sum;
-      outer_diff = wait_outer_diff;
-      pair_diff = wait_pair_diff;
-      cross_sum = wait_cross_sum;
-      inner_diff = wait_inner_diff;
-    end else begin
-      work_radix = radix;
-      work_shift = shift;
-      head_sum = pre_head_sum[0];
-      head_diff = pre_head_diff[0];
-      outer_sum = pre_outer_sum[0];
-      outer_diff = pre_outer_diff[0];
-      pair_diff = pre_pair_diff[0];
-      cross_sum = pre_cross_sum[0];
-      inner_diff = pre_inner_diff[0];
+    for (int part = 0; part < 2; part++) begin
+      terms_t            base_terms;
+      terms_t            pair_terms;
+      terms_t            cross_terms;
+      terms_t            inner_terms;
+      wide_t             base_fix;
+      wide_t             pair_fix;
+      wide_t             inner_fix;
+      pair_t             base_plus;
+      pair_t             base_minus;
+      pair_t             pair_product;
+      pair_t             cross_product;
+      pair_t             inner_product;
+      pair_t             sine_first;
+      pair_t             sine_second;
+      logic signed [SUM_W-1:0] head;
+      logic signed [SUM_W-1:0] outer;
+      logic signed [SUM_W-1:0] cosine;
+      logic signed [SUM_W-1:0] turn;
+      logic signed [SUM_W-1:0] crossed;
+      logic signed [SUM_W-1:0] inner;
+
+      head = head_sum[part];
+      outer = outer_sum[part];
+      cosine = outer_diff[part];
+      turn = pair_diff[part];
+      crossed = cross_sum[part];
+      inner = inner_diff[part];
+
+      // Add the plain outputs of radix 1, 2 and 4
+      next_plain[part][0] = head_sum[part] + outer_sum[part];
+      next_plain[part][1] = head_diff[part] + pair_diff[part];
+      next_plain[part][2] = head_sum[part] - outer_sum[part];
+      next_plain[part][3] = head_diff[part] - pair_diff[part];
+
+      // Base plus and minus 18318 (t1 - t2)
+      // At shift 0 the rounding offset 2^14 goes into the constant term.
+      base_fix = (added_is5[part] ? wide_t'(1) << 13 : wide_t'(1) << 14) + (added_round ? wide_t'(1) << 14 : '0);
+      base_terms = '0;
+      base_terms[0] = scaled(head, 15);
+      base_terms[1] = added_is5[part] ? inverted(outer, 13) : inverted(outer, 14);
+      base_terms[2] = inverted(cosine, 1);
+      base_terms[3] = scaled(cosine, 4);
+      base_terms[4] = inverted(cosine, 7);
+      base_terms[5] = scaled(cosine, 11);
+      base_terms[6] = scaled(cosine, 14);
+      base_terms[7] = base_fix + (wide_t'(1) << 1) + (wide_t'(1) << 7);
+      base_plus = compress(base_terms, 8);
+
+      base_terms[2] = scaled(cosine, 1);
+      base_terms[3] = inverted(cosine, 4);
+      base_terms[4] = scaled(cosine, 7);
+      base_terms[5] = inverted(cosine, 11);
+      base_terms[6] = inverted(cosine, 14);
+      base_terms[7] = base_fix + (wide_t'(1) << 4) + (wide_t'(1) << 11) + (wide_t'(1) << 14);
+      base_minus = compress(base_terms, 8);
+
+      // 11903 t3 at radix 5, K3 (z1 - z2) at radix 3
+      pair_terms = '0;
+      if (added_is5[part]) begin
+        pair_terms[0] = inverted(turn, 0);
+        pair_terms[1] = scaled(turn, 7);
+        pair_terms[2] = inverted(turn, 9);
+        pair_terms[3] = inverted(turn, 12);
+        pair_terms[4] = scaled(turn, 14);
+        pair_terms[5] = '0;
+        pair_fix = (wide_t'(1) << 0) + (wide_t'(1) << 9) + (wide_t'(1) << 12);
+      end else begin
+        pair_terms[0] = scaled(turn, 1);
+        pair_terms[1] = inverted(turn, 3);
+        pair_terms[2] = inverted(turn, 5);
+        pair_terms[3] = inverted(turn, 8);
+        pair_terms[4] = inverted(turn, 12);
+        pair_terms[5] = scaled(turn, 15);
+        pair_fix = (wide_t'(1) << 3) + (wide_t'(1) << 5) + (wide_t'(1) << 8) + (wide_t'(1) << 12);
+      end
+
+      // 19261 (t3 + t4)
+      cross_terms = '0;
+      cross_terms[0] = scaled(crossed, 0);
+      cross_terms[1] = inverted(crossed, 2);
+      cross_terms[2] = scaled(crossed, 6);
+      cross_terms[3] = inverted(crossed, 8);
+      cross_terms[4] = inverted(crossed, 10);
+      cross_terms[5] = scaled(crossed, 12);
+      cross_terms[6] = scaled(crossed, 14);
+      cross_terms[7] = (wide_t'(1) << 2) + (wide_t'(1) << 8) + (wide_t'(1) << 10);
+      cross_product = compress(cross_terms, 8);
+
+      // -50425 t4
+      inner_terms = '0;
+      inner_terms[0] = inverted(inner, 0);
+      inner_terms[1] = scaled(inner, 3);
+      inner_terms[2] = inverted(inner, 8);
+      inner_terms[3] = inverted(inner, 10);
+      inner_terms[4] = scaled(inner, 14);
+      inner_terms[5] = inverted(inner, 16);
+      inner_fix = (wide_t'(1) << 0) + (wide_t'(1) << 8) + (wide_t'(1) << 10) + (wide_t'(1) << 16);
+
+      // Sum the sine products
+      pair_terms[6] = pair_fix;
+      pair_product = compress(pair_terms, 7);
+      inner_terms[6] = inner_fix;
+      inner_product = compress(inner_terms, 7);
+      sine_first = combine(pair_product, cross_product, 1'b0);
+      sine_second = combine(cross_product, inner_product, 1'b0);
+
+      // Rotate
+      next_rotated[part][1] = combine(base_plus, sine_first, 1'b0);
+      next_rotated[part][4] = combine(base_plus, sine_first, 1'b1);
+      next_rotated[part][2] = combine(base_minus, sine_second, 1'b0);
+      next_rotated[part][3] = combine(base_minus, sine_second, 1'b1);
     end
   end
-
-  assign work_is5 = (MAX_RADIX >= 5) && (work_radix == 3'd5);
-
-  // Form the products of one half
-  // Radix 3 puts K3 (z1 - z2) where radix 5 has its first sine product.
-  logic signed [SUM_W-1:0]  next_plain [4];
-  logic signed [WIDE_W-1:0] next_base;
-  logic signed [WIDE_W-1:0] next_cosine;
-  logic signed [WIDE_W-1:0] next_sine_pair;
-  logic signed [WIDE_W-1:0] next_sine_cross;
-  logic signed [WIDE_W-1:0] next_sine_inner;
-
-  always_comb begin
-    logic signed [WIDE_W-1:0] low_bit;
-    logic signed [WIDE_W-1:0] head_wide;
-    logic signed [WIDE_W-1:0] outer_wide;
-
-    next_plain[0] = head_sum + outer_sum;
-    next_plain[1] = head_diff + pair_diff;
-    next_plain[2] = head_sum - outer_sum;
-    next_plain[3] = head_diff - pair_diff;
-
-    // At shift 0 the offset 2^14 of the rounding goes into bit 14 of the
-    // base, which the shifted z0 leaves clear.
-    low_bit = (work_shift == 2'd0) ? WIDE_W'(1) <<< 14 : '0;
-    head_wide = WIDE_W'(head_sum);
-    outer_wide = WIDE_W'(outer_sum);
-    if (work_is5) begin
-      next_base = (head_wide <<< 15) - (outer_wide <<< 13) + low_bit;
-      next_cosine = C_DIFF * WIDE_W'(outer_diff);
-      next_sine_pair = S_DIFF * WIDE_W'(pair_diff);
-      next_sine_cross = S2 * WIDE_W'(cross_sum);
-      next_sine_inner = S_SUM * WIDE_W'(inner_diff);
-    end else begin
-      next_base = (head_wide <<< 15) - (outer_wide <<< 14) + low_bit;
-      next_cosine = '0;
-      next_sine_pair = K3 * WIDE_W'(pair_diff);
-      next_sine_cross = '0;
-      next_sine_inner = '0;
-    end
-  end
-
-  // Register the products
-  logic [2:0]               product_radix;
-  logic [1:0]               product_shift;
-  logic signed [SUM_W-1:0]  plain [4];
-  logic signed [WIDE_W-1:0] base;
-  logic signed [WIDE_W-1:0] cosine;
-  logic signed [WIDE_W-1:0] sine_pair;
-  logic signed [WIDE_W-1:0] sine_cross;
-  logic signed [WIDE_W-1:0] sine_inner;
 
   always_ff @(posedge clk) begin
-    if (in_valid || first_valid) begin
-      product_radix <= work_radix;
-      product_shift <= work_shift;
-      plain <= next_plain;
-      base <= next_base;
-      cosine <= next_cosine;
-      sine_pair <= next_sine_pair;
-      sine_cross <= next_sine_cross;
-      sine_inner <= next_sine_inner;
+    if (added_valid) begin
+      summed_radix <= added_radix;
+      summed_shift <= added_shift;
+      summed_is2 <= (added_radix == 3'd2);
+      summed_is3 <= (MAX_RADIX >= 3) && (added_radix == 3'd3);
+      summed_is5 <= added_is5[0];
+      for (int part = 0; part < 2; part++) begin
+        even_plain[part][0] <= next_plain[part][0];
+        even_plain[part][1] <= next_plain[part][2];
+        outer_rotated[part][0] <= next_rotated[part][1];
+        outer_rotated[part][1] <= next_rotated[part][4];
+      end
     end
   end
 
-  // Combine the products
-  logic signed [WIDE_W-1:0] rotated [1:4];
-  logic                     product_is3;
-  logic                     product_is5;
-
-  assign product_is3 = (MAX_RADIX >= 3) && (product_radix == 3'd3);
-  assign product_is5 = (MAX_RADIX >= 5) && (product_radix == 3'd5);
-
-  always_comb begin
-    logic signed [WIDE_W-1:0] sine1;
-    logic signed [WIDE_W-1:0] sine2;
-
-    sine1 = sine_pair + sine_cross;
-    sine2 = sine_cross - sine_inner;
-    rotated[1] = base + cosine + sine1;
-    rotated[4] = base + cosine - sine1;
-    rotated[2] = base - cosine + sine2;
-    rotated[3] = base - cosine - sine2;
+  if (MAX_RADIX >= 4) begin : radix4_sums
+    always_ff @(posedge clk) begin
+      if (added_valid) begin
+        for (int part = 0; part < 2; part++) begin
+          odd_plain[part][0] <= next_plain[part][1];
+          odd_plain[part][1] <= next_plain[part][3];
+        end
+      end
+    end
+  end else begin : no_radix4_sums
+    assign odd_plain = '{default: '{default: '0}};
   end
 
-  // Shift, pick by radix and saturate
-  logic signed [W-1:0] next_y [5];
-  logic [4:0]          next_clamped;
+  if (MAX_RADIX >= 5) begin : radix5_sums
+    always_ff @(posedge clk) begin
+      if (added_valid) begin
+        for (int part = 0; part < 2; part++) begin
+          inner_rotated[part][0] <= next_rotated[part][2];
+          inner_rotated[part][1] <= next_rotated[part][3];
+        end
+      end
+    end
+  end else begin : no_radix5_sums
+    assign inner_rotated = '{default: '{default: '0}};
+  end
 
   always_comb begin
-    logic signed [SUM_W-1:0] picked [5];
-    logic signed [SUM_W-1:0] shifted [4];
-    logic signed [SUM_W-1:0] turned [1:4];
-    int count;
-
-    for (int q = 0; q < 4; q++) begin
-      shifted[q] = plain[q] >>> product_shift;
+    for (int part = 0; part < 2; part++) begin
+      plain[part][0] = even_plain[part][0];
+      plain[part][1] = odd_plain[part][0];
+      plain[part][2] = even_plain[part][1];
+      plain[part][3] = odd_plain[part][1];
+      rotated[part][1] = outer_rotated[part][0];
+      rotated[part][2] = inner_rotated[part][0];
+      rotated[part][3] = inner_rotated[part][1];
+      rotated[part][4] = outer_rotated[part][1];
     end
-    for (int q = 1; q <= 4; q++) begin
-      turned[q] = SUM_W'(rotated[q] >>> (5'd15 + 5'(product_shift)));
-    end
+  end
 
-    picked[0] = shifted[0];
-    if (product_is5) begin
-      picked[1] = turned[1];
-      picked[2] = turned[2];
-      picked[3] = turned[3];
-      picked[4] = turned[4];
-    end else if (product_is3) begin
-      picked[1] = turned[1];
-      picked[2] = turned[4];
-      picked[3] = '0;
-      picked[4] = '0;
-    end else if (product_radix == 3'd2) begin
-      picked[1] = shifted[2];
-      picked[2] = '0;
-      picked[3] = '0;
-      picked[4] = '0;
-    end else begin
-      picked[1] = shifted[1];
-      picked[2] = shifted[2];
-      picked[3] = shifted[3];
-      picked[4] = '0;
-    end
+  // Add, shift, pick by radix and saturate
+  logic signed [W-1:0] next_y [2][5];
+  logic [4:0]          next_clamped [2];
 
-    // Count only the outputs that the radix uses
-    count = (product_radix >= 3'd1 && product_radix <= 3'd5) ? int'(product_radix) : 1;
-    for (int q = 0; q < 5; q++) begin
-      next_y[q] = clamp(picked[q]);
-      next_clamped[q] = (q < count) && clamps(picked[q]);
+  always_comb begin
+    for (int part = 0; part < 2; part++) begin
+      logic signed [SUM_W-1:0] picked [5];
+      logic signed [SUM_W-1:0] shifted [4];
+      logic signed [SUM_W-1:0] turned [1:4];
+      int count;
+
+      for (int q = 0; q < 4; q++) begin
+        shifted[q] = plain[part][q] >>> summed_shift;
+      end
+      for (int q = 1; q <= 4; q++) begin
+        wide_t total;
+        total = rotated[part][q][0] + rotated[part][q][1];
+        turned[q] = SUM_W'($signed(total) >>> (5'd15 + 5'(summed_shift)));
+      end
+
+      picked[0] = shifted[0];
+      if (summed_is5) begin
+        picked[1] = turned[1];
+        picked[2] = turned[2];
+        picked[3] = turned[3];
+        picked[4] = turned[4];
+      end else if (summed_is3) begin
+        picked[1] = turned[1];
+        picked[2] = turned[4];
+        picked[3] = '0;
+        picked[4] = '0;
+      end else if (summed_is2) begin
+        picked[1] = shifted[2];
+        picked[2] = '0;
+        picked[3] = '0;
+        picked[4] = '0;
+      end else begin
+        picked[1] = shifted[1];
+        picked[2] = shifted[2];
+        picked[3] = shifted[3];
+        picked[4] = '0;
+      end
+
+      // Count only the outputs that the radix uses
+      count = (summed_radix >= 3'd1 && summed_radix <= 3'd5) ? int'(summed_radix) : 1;
+      for (int q = 0; q < 5; q++) begin
+        next_y[part][q] = clamp(picked[q]);
+        next_clamped[part][q] = (q < count) && clamps(picked[q]);
+      end
     end
   end
 
   // Register the outputs
-  logic clamped_real;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      out_valid <= 1'b0;
       sat <= 1'b0;
-      clamped_real <= 1'b0;
     end else begin
-      out_valid <= second_valid;
-      sat <= second_valid && (clamped_real || (next_clamped != '0));
-      clamped_real <= first_valid && (next_clamped != '0);
+      sat <= summed_valid && ((next_clamped[0] | next_clamped[1]) != '0);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (first_valid) begin
-      y_re <= next_y;
-    end
-    if (second_valid) begin
-      y_im <= next_y;
+    if (summed_valid) begin
+      y_re <= next_y[0];
+      y_im <= next_y[1];
     end
   end
 

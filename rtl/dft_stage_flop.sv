@@ -612,20 +612,26 @@ module dft_stage_flop #(
       end
       if (starting) begin
         left <= next_n - 1'b1;
-        tap <= next_delay;
       end else if (slot_end && left != '0) begin
         left <= left - 1'b1;
+      end
+      if (left == '0) begin
+        tap <= next_delay;
       end
     end
   end
 
   // Take the output at age D + 2
-  // The result of the sweep that is written at this edge is taken from the
-  // butterfly side when the tap points at it.
+  // The tap follows the window FIFO head while no window is open, so it
+  // holds the next frame's delay when that frame starts. A head is at least
+  // two cycles old when its frame starts, which keeps the FIFO read out of
+  // the path through the tap multiplexer. The result of the sweep that is
+  // written at this edge is taken from the butterfly side when the tap
+  // points at it.
   logic [TAP_W-1:0]    use_tap;
   logic [SAMPLE_W-1:0] tapped;
 
-  assign use_tap = starting ? next_delay : tap;
+  assign use_tap = tap;
 
   always_comb begin
     tapped = line[use_tap];
