@@ -18,7 +18,7 @@ package dft_pkg;
   localparam int INPUT_LIMIT_EXTRA = 160;
 
   // Mantissa width range
-  localparam int MANTISSA_W_DEFAULT = 16;
+  localparam int MANTISSA_W_DEFAULT = 14;
   localparam int MANTISSA_W_MIN = 14;
   localparam int MANTISSA_W_MAX = 18;
 

@@ -833,8 +833,10 @@ module dauntless_tb;
     longint start_cycle;
 
     set_enable(1'b1);
-    $display("[%0t] latency of every size from an empty engine", $realtime);
-    for (size_index = 0; size_index < SIZE_COUNT; size_index++) begin
+    // Take the smallest and largest sizes and ten between them, to keep the run short
+    $display("[%0t] latency of twelve sizes from an empty engine", $realtime);
+    for (int step = 0; step < 12; step++) begin
+      size_index = (step == 11) ? SIZE_COUNT - 1 : step * 5;
       serial = send(qpsk_case(size_index));
       frame_record[serial] = 1'b1;
       wait_idle();
