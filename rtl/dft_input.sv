@@ -230,10 +230,16 @@ module dft_input (
   assign save_first = word_full & (slot_word == frame_start_next[12:2]);
   assign push = (store & (lane == 2'd3)) | end_ok;
 
+  // Write the incoming lane
+  // Each lane is compared and written through a constant select, because a
+  // write at a variable offset becomes a shift with a negative base in the
+  // synthesized netlist, which the simulator reads as offset zero.
   always_comb begin
     pack_next = pack;
-    if (store) begin
-      pack_next[32*lane +: 32] = beat_data;
+    for (int lane_index = 0; lane_index < 4; lane_index++) begin
+      if (store && lane == 2'(lane_index)) begin
+        pack_next[32*lane_index +: 32] = beat_data;
+      end
     end
   end
 
@@ -340,8 +346,13 @@ module dft_input (
   always_ff @(posedge clk) begin
     if (end_ok) begin
       desc_word <= frame_start[12:2];
-      desc_data <= first_word;
-      desc_data[32*frame_start[1:0] +: 32] <= descriptor;
+      for (int lane_index = 0; lane_index < 4; lane_index++) begin
+        if (frame_start[1:0] == 2'(lane_index)) begin
+          desc_data[32*lane_index +: 32] <= descriptor;
+        end else begin
+          desc_data[32*lane_index +: 32] <= first_word[32*lane_index +: 32];
+        end
+      end
     end
   end
 
