@@ -1,0 +1,136 @@
+# Dauntless-DFT build
+
+include tools/tools.mk
+
+SHELL := bash
+.SHELLFLAGS := -euo pipefail -c
+.DELETE_ON_ERROR:
+
+BUILD := build
+SYNTH_DIR := $(BUILD)/synth
+FLOW_DIR := $(BUILD)/flow
+EQUIV_DIR := $(BUILD)/equiv
+KIT_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+KIT_LEFS := $(FLOW_HOME)/platforms/asap7/lef
+SIGNOFF_CONFIG := signoff/dauntless.toml
+SIGNOFF_JOBS ?= 4
+
+# Sources
+DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+SLOW_CELL_LIBS := $(foreach vt,LVT RVT SLVT,\
+    $(KIT_LIBS)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+    $(KIT_LIBS)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+    $(KIT_LIBS)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+    $(KIT_LIBS)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+    $(KIT_LIBS)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+MACRO_LIBS := $(KIT_LIBS)/fakeram_256x128.lib $(KIT_LIBS)/fakeram_256x64.lib $(KIT_LIBS)/fakeram7_128x64.lib \
+    views/thermal_droop_sensor_ss.lib
+LEFS := $(foreach vt,R L SL,$(KIT_LEFS)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(KIT_LEFS)/fakeram_256x128.lef $(KIT_LEFS)/fakeram_256x64.lef $(KIT_LEFS)/fakeram7_128x64.lef \
+    views/thermal_droop_sensor.lef
+FLOW_INPUTS := flow/settings.tcl flow/common.tcl constraints/func.sdc views/thermal_droop_sensor.lef \
+    views/thermal_droop_sensor_ss.lib views/thermal_droop_sensor_ff.lib
+
+.PHONY: all synth floorplan pdn place picture equiv early check ci signoff clean FORCE
+
+all: place
+
+# Rebuild a stage only when the content of its inputs changes
+define content_stamp
+	@mkdir -p $(dir $@)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(SYNTH_DIR)/inputs.sha256: design.json $(DESIGN_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk $(MACRO_LIBS) FORCE
+	$(content_stamp)
+
+$(FLOW_DIR)/floorplan.sha256: $(SYNTH_DIR)/dauntless.v flow/floorplan.tcl $(FLOW_INPUTS) FORCE
+	$(content_stamp)
+
+$(FLOW_DIR)/pdn.sha256: $(FLOW_DIR)/1_floorplan.odb flow/pdn.tcl $(FLOW_INPUTS) FORCE
+	$(content_stamp)
+
+$(FLOW_DIR)/place.sha256: $(FLOW_DIR)/2_pdn.odb flow/place.tcl $(FLOW_INPUTS) FORCE
+	$(content_stamp)
+
+# Synthesis
+synth: $(SYNTH_DIR)/dauntless.v
+
+$(SYNTH_DIR)/dauntless.v: $(SYNTH_DIR)/inputs.sha256
+	@echo "synth: $(words $(DESIGN_FILES)) source files"
+	@printf '%s\n' $(DESIGN_FILES) > $(SYNTH_DIR)/files.f
+	@SYNTH_OUT=$(SYNTH_DIR) SYNTH_THREADS=4 SYNTH_TOP=dauntless SYNTH_FILE_LIST=$(SYNTH_DIR)/files.f \
+	SYNTH_SDC=constraints/func.sdc SIGNOFF_SDC_DIR=/opt/signoff \
+	SYNTH_CELL_LIBS="$(SLOW_CELL_LIBS)" SYNTH_MACRO_LIBS="$(MACRO_LIBS)" \
+	TECH_LEF=$(KIT_LEFS)/asap7_tech_1x_201209.lef SYNTH_LEFS="$(LEFS)" \
+	$(SYNTHESIZE) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log || true
+
+# Layout stages
+floorplan: $(FLOW_DIR)/1_floorplan.odb
+pdn: $(FLOW_DIR)/2_pdn.odb
+place: $(FLOW_DIR)/3_place.odb
+
+$(FLOW_DIR)/1_floorplan.odb: $(FLOW_DIR)/floorplan.sha256
+	@echo "floorplan: from $(SYNTH_DIR)/dauntless.v"
+	@FLOW_OUT=$(FLOW_DIR) NETLIST=$(SYNTH_DIR)/dauntless.v $(LAYOUT) flow/floorplan.tcl > $(FLOW_DIR)/floorplan.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/floorplan.log; exit 1; }
+	@grep -h "^floorplan:" $(FLOW_DIR)/floorplan.log
+
+$(FLOW_DIR)/2_pdn.odb: $(FLOW_DIR)/pdn.sha256
+	@echo "pdn: power grid"
+	@FLOW_OUT=$(FLOW_DIR) $(LAYOUT) flow/pdn.tcl > $(FLOW_DIR)/pdn.log 2>&1 || { tail -20 $(FLOW_DIR)/pdn.log; exit 1; }
+	@grep -h "PSM-0040" $(FLOW_DIR)/pdn.log
+
+$(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/place.sha256
+	@echo "place: scan, placement and repair"
+	@FLOW_OUT=$(FLOW_DIR) $(LAYOUT) flow/place.tcl > $(FLOW_DIR)/place.log 2>&1 || { tail -20 $(FLOW_DIR)/place.log; exit 1; }
+	@grep -h "^place:" $(FLOW_DIR)/place.log
+
+# Layout picture
+picture: runs/placed.png
+
+runs/placed.png: $(FLOW_DIR)/3_place.odb flow/picture.tcl
+	PICTURE_DEF=$(FLOW_DIR)/3_place.def PICTURE=$@ $(PICTURE) flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
+
+# Placed netlist against the RTL
+equiv: $(EQUIV_DIR)/passed
+
+$(EQUIV_DIR)/passed: $(FLOW_DIR)/3_place.odb
+	$(EQUIVALENCE) $(SYNTH_DIR)/dauntless.v $(SYNTH_DIR)/hints $(FLOW_DIR)/3_place.v $(EQUIV_DIR) \
+	    $(SLOW_CELL_LIBS) $(MACRO_LIBS)
+	touch $@
+
+# Sign-off's early checks and the project's floorplan check
+early: $(FLOW_DIR)/3_place.odb
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_place.def --out $(BUILD)/signoff_early -j $(SIGNOFF_JOBS)
+
+check: $(FLOW_DIR)/3_place.odb
+	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/3_place.def --settings flow/settings.tcl
+
+# Landing checks
+# The function checks run beside the flow, because mutants alone take about a quarter of an hour
+ci:
+	@mkdir -p $(BUILD)
+	@echo "ci: function checks in $(BUILD)/signoff_ci.log"
+	@$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff_ci -j $(SIGNOFF_JOBS) \
+	    > $(BUILD)/signoff_ci.log 2>&1 & function_checks=$$!; \
+	flow_status=0; \
+	{ $(MAKE) place && $(MAKE) equiv && $(MAKE) early && $(MAKE) check && $(XCHECK); } || flow_status=$$?; \
+	function_status=0; \
+	wait $$function_checks || function_status=$$?; \
+	tail -n 25 $(BUILD)/signoff_ci.log; \
+	echo "ci: flow status $$flow_status, function checks status $$function_status"; \
+	test $$flow_status -eq 0 && test $$function_status -eq 0
+
+# Full sign-off, after the project's own checks
+signoff: place
+	$(MAKE) check
+	$(XCHECK)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+
+clean:
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIV_DIR) $(BUILD)/signoff_early $(BUILD)/signoff_ci
+
+FORCE:

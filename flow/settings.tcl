@@ -1,0 +1,77 @@
+# Dauntless-DFT layout settings
+
+# Kit
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set views_dir views
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_R
+set vts {L R SL}
+set sram_masters {fakeram_256x128 fakeram_256x64 fakeram7_128x64}
+set sensor_master thermal_droop_sensor
+set threads 4
+
+# Outline
+# The outline is a 3:2 rectangle. The core is kept to whole multiples of 2.16 um in height and 0.432 um in
+# width, which are common multiples of the rows, the sites and the M4 and M5 tracks, so that macros placed
+# flush with a core edge keep their pins on tracks. The size follows the first placement of the full RTL
+# (32,500 um2 of cells and 21,900 um2 of macros, with 10% growth to routing), not yet frozen.
+set die_width 399.0
+set die_height 266.0
+set core_margin 2.16
+set utilization_target 56.0
+
+# Macro regions
+set macro_row_halo 2.16
+set west_channel 19.872
+set middle_channel 19.872
+set east_channel 19.872
+set middle_gap 0.0
+set ring_pattern {*ring*}
+set stage_regex {stage_?\[?([1-7])}
+set middle_columns {{twiddle2 twiddle3} {twiddle4 delay4} {twiddle5 twiddle6} {twiddle7}}
+
+# Sensor
+set sensor_keepout 20.0
+set sensor_halo 3.0
+set sensor_blocked_layers {M1 M2 M3 M4}
+
+# Pins
+set pin_hor_layer M4
+set pin_ver_layer M5
+set west_pins {s_axis_*}
+set east_pins {m_axis_*}
+set north_pins {apb_* sensor_alarm scan_* clk rst_n pclk presetn}
+
+# Routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# Power grid
+set rail_width 0.018
+set m5_width 0.12
+set m5_pitch 10.8
+set m6_width 0.288
+set m6_pitch 10.8
+set m7_width 0.544
+set m7_pitch 21.6
+set m8_width 1.6
+set m8_pitch 21.6
+set m9_width 1.6
+set m9_pitch 21.6
+set strap_offset 1.08
+set mesh_offset 5.4
+set sram_m5_pitch 4.32
+set sram_m5_offset 2.16
+
+# Placement
+set place_density 0.62
+set tap_distance 20.0
+set setup_margin 20.0
+
+# Scan
+set scan_flops {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_chains {clk {0 1 2 3 4 5 6 7 8 9 10 11 12 13} pclk {14 15}}
+set scan_band 10.8
+set synchronizer_first {*_sync.stage*}
+set scan_buffer BUFx4_ASAP7_75t_R
