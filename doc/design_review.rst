@@ -31,7 +31,7 @@ Plan review
      - Cycle model cases; bench run ``review`` with 1,800/1,200, 3,240/12,
        3,240 then 270 x 12, descending and random order, asserting at most 8
        cycles of ``s_axis_tready`` low at a frame boundary.
-     - see runs/
+     - passed
    * - 2
      - Accepting on ring space alone lets one 3,240 frame be followed by 682
        waiting frames, and after 10,000 cycles of back-pressure the ring stays
@@ -42,7 +42,7 @@ Plan review
        2·N\ :sub:`max` + 160, which bounds the backlog after back-pressure.
      - Cycle model back-pressure cases; bench run ``backpressure`` (10,000 and
        20,000 cycles, latency of every later transform).
-     - see runs/
+     - passed
    * - 3
      - Disabling only lowers ``s_axis_tready``; stored frames keep reading the
        table and twiddles for about 20 µs, so a load corrupts them, and a pair
@@ -53,7 +53,7 @@ Plan review
        is held and written with the odd one.
      - Bench run ``apb``: disable with a full engine then load; pair rewrite
        keeping the neighbour; ``presetn`` alone in mid-traffic.
-     - see runs/
+     - passed
    * - 4
      - The bound 4N + 72 cannot hold for a short transform behind a long one or
        after back-pressure. 3,240 then 1,080s gives about 13,028 cycles against
@@ -63,7 +63,7 @@ Plan review
        The specification also states 4·N\ :sub:`max` + 72 + L\ :sub:`mix`.
      - Bench run ``workload`` (``latency_margin_cycles``) and the held-frame
        runs checking the second bound.
-     - see runs/
+     - passed
    * - 5
      - The floorplan regions did not fit their macros: six middle macros in one
        row need 142 µm against 115, and the total came to 301 µm against 282.
@@ -71,7 +71,7 @@ Plan review
      - Middle macros in four two-high columns, the east holds only the four
        delay-line macros, and the outline is derived again.
      - Floorplan stage, ``signoff run --early`` and the floorplan check.
-     - see runs/
+     - floorplan check in CI
    * - 6
      - Truncating the phase to 12 bits gives 49.2 dB for 3,240 and 2,916, and
        the 45° point is missing from the 512 pairs.
@@ -80,7 +80,7 @@ Plan review
        constant.
      - Twiddle unit bench against the model; SQNR of every size in the size
        table.
-     - see runs/
+     - passed
    * - 7
      - 1/N and 1/√N are never powers of two for these sizes, so an integer
        exponent leaves up to 3 dB of gain variation.
@@ -88,7 +88,7 @@ Plan review
      - The output is the unitary inverse DFT: the table holds a 16-bit gain of
        2\ :sup:`K`\ /√N, and K joins the exponent.
      - Model against a double-precision unitary inverse DFT with no fitted gain.
-     - see runs/
+     - passed
    * - 8
      - ``sensor_alarm`` is random before ``presetn`` has acted and toggles with
        chain data in scan shift; the sensor's ``EN`` and ``START`` come from
@@ -97,7 +97,7 @@ Plan review
      - The alarm register is ANDed with the raw ``presetn`` and the inverse of
        ``scan_mode``; ``scan_mode`` holds ``EN`` and ``START`` low.
      - Bench run ``sensor``; the scan shift simulation.
-     - see runs/
+     - bench passed; scan shift simulation not written
    * - 9
      - Reset synchronizers with synchronous assertion let a port accept for two
        or three cycles after its reset pin falls.
@@ -105,7 +105,7 @@ Plan review
      - Asynchronous assertion, synchronous release; ready outputs are also
        gated by the synchronizer output.
      - Bench runs ``reset_core`` and ``reset_apb``.
-     - see runs/
+     - passed
    * - 10
      - An outline from synthesized area alone ignores hold buffers on the 2,246
        SRAM inputs and growth in routing, which gives 58 to 61%.
@@ -119,7 +119,7 @@ Plan review
      - medium
      - The project writes overwriting models for all three macros.
      - Wrapper unit bench writing one address twice.
-     - see runs/
+     - passed
 
 Second review of the plan
 -------------------------
@@ -143,7 +143,7 @@ Second review of the plan
        instead of resetting when the input runs dry.
      - Cycle model case with a gap; stage unit benches with gaps of 0 to 40
        slots.
-     - see runs/
+     - passed
    * - 13
      - A shorter frame can have a larger block size at a late stage, so mixed
        sizes exceed even 4·N\ :sub:`max` + 72 (3,240, 3,072, 3,240).
@@ -160,7 +160,7 @@ Second review of the plan
      - ENABLE takes effect at a transform boundary, and ``presetn`` leaves the
        size table unchanged.
      - Bench run ``apb`` (ENABLE cleared mid-frame) and ``reset_apb``.
-     - see runs/
+     - passed
    * - 15
      - A stale IDLE bit allows a table write after a new frame has started to
        enter, and the frame is read with a different N.
@@ -169,4 +169,85 @@ Second review of the plan
        0, input held, engine empty) and for ENABLE to have been 0 for four
        cycles.
      - Bench run ``apb`` with ENABLE 0-1-0 followed by a table write.
-     - see runs/
+     - passed
+
+Review of the revised plan
+--------------------------
+
+The stage storage, the hold rule and the pacing were changed from the first
+plan: every stage keeps its frames in a delay line addressed by slot, in place,
+and holds a frame behind a larger one; at most sixteen frames are in flight;
+the input limit counts the samples held in the engine. That plan was reviewed
+again in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 22 7
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+     - State
+   * - 16
+     - The minimum hold of the SRAM stages is missing from L\ :sub:`mix` and
+       from the input limit's headroom: 1,944, 1,500, 1,944, 1,920 takes
+       8,084 cycles against 8,046, and 144 then 120 idles the output 60 cycles.
+     - high
+     - Either forward held samples from the pending words so that the minimum
+       hold can go, or state L\ :sub:`mix` with it (342 cycles) and raise the
+       headroom; the sequences join the timing cases.
+     - Cycle model timing cases; bench held-frame runs.
+     - open
+   * - 17
+     - Sticky status bits set from a changed counter miss events once the
+       counter saturates, are set by a counter reset, and read stale values
+       after ``presetn``.
+     - medium
+     - Per-event flags travel with the snapshot; the first snapshot after
+       ``presetn`` only loads the copies, and reads wait for it.
+     - Register unit bench: saturation, eight ``rst_n`` trials, ``presetn``
+       reads.
+     - passed
+   * - 18
+     - A toggle handshake reset on one side alone starts a twiddle write of word
+       0 with zero data after ``presetn``.
+     - medium
+     - Four-phase level handshakes for the twiddle write, the snapshot and the
+       reset report.
+     - Register unit bench; bench run ``apb_reset``.
+     - passed
+   * - 19
+     - A ``rst_n`` pulse shorter than the synchronizer delay lets the core run
+       on a table that is reset under it, or is missed.
+     - medium
+     - The core holds its reset report until the APB side acknowledges it and
+       keeps input off until then; the interface states the minimum width for
+       the 8-cycle promise.
+     - Register unit bench with nine short pulses at different phases.
+     - passed
+   * - 20
+     - Beats of a dropped transform counted as held samples deadlock the input
+       (a 10,000-beat transform with a bad size index).
+     - medium
+     - Dropped beats are neither written nor counted and do not change
+       N\ :sub:`max`.
+     - Input unit bench with a 10,000-beat transform.
+     - passed
+   * - 21
+     - N + 1 is 1 mod 4, so one descriptor in four sits alone in lane 3 of the
+       previous frame's last word.
+     - low
+     - The fetch and the rewrite handle all four lanes; the specification says
+       where the descriptor sits.
+     - Input unit bench, eight consecutive frames of different sizes.
+     - passed
+   * - 22
+     - The output idles between descending sizes (3,000 then 2,916 idles 28
+       cycles) even without the minimum hold.
+     - low
+     - None in this plan: the 8-cycle limit is applied to ``s_axis_tready``,
+       and the output idle is recorded as a figure.
+     - Cycle model timing cases.
+     - open

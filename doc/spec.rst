@@ -182,9 +182,10 @@ Pacing and the input ring
 
 The ring holds 7,168 sample slots in seven 256x128 macros. A frame takes one
 descriptor slot (size index, tag and s\ :sub:`norm`) and N sample slots. The
-descriptor shares the frame's first word with its first samples and is written
-at ``tlast`` by rewriting that word from a saved copy, because the macros have
-no write mask. A frame with an error is discarded by rewinding the write
+descriptor takes the slot just before the frame's first sample, so its word
+holds either the frame's first samples or the previous frame's last ones. It is
+written at ``tlast`` by rewriting that word from a saved copy, because the
+macros have no write mask. A frame with an error is discarded by rewinding the write
 pointer. Writes use odd cycles, one word per four samples, and reads use even
 cycles, one sample per access.
 
