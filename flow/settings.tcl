@@ -68,6 +68,7 @@ set sram_m5_offset 2.16
 set place_density 0.62
 set tap_distance 20.0
 set setup_margin 20.0
+set legal_setup_margin 10.0
 
 # Scan
 set scan_flops {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
