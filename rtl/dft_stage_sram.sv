@@ -1343,7 +1343,7 @@ module dft_stage_sram #(
   // Registered decisions equal to the direct ones
   always_ff @(posedge clk) begin
     if (rst_n && slot_end) begin
-      assert (setup_record == records[record_setup]) else $error("stage %0d: stale setup record", STAGE);
+      assert (setup_record === records[record_setup]) else $error("stage %0d: stale setup record", STAGE);
       if (take) begin
         assert (head_last_element == head_p - 12'd1 && head_span == TIME_W'(head_n) + TIME_W'(position) + TIME_W'(2 * WS))
           else $error("stage %0d: plan changed in the slot of its first sample", STAGE);
