@@ -25,7 +25,8 @@ lib_args=()
 for lib in "${libs[@]}"; do
     lib_args+=(--lib "$lib")
 done
-gatesyn ref --top dauntless "${lib_args[@]}" --findings "$work/rtl/ref/findings.txt" -o "$work/rtl/ref/ref.v" $files
+gatesyn ref --top dauntless "${lib_args[@]}" --findings "$work/rtl/ref/findings.txt" -o "$work/rtl/ref/ref.v" $files \
+    > "$work/rtl/ref/ref.log" 2>&1 || { tail -20 "$work/rtl/ref/ref.log"; exit 1; }
 
 # Let an x of the RTL match any value where the reference has one
 # Reads past the end of an array give x in the RTL and any value in the netlist, so the proof may not pin them.
