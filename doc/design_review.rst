@@ -251,3 +251,13 @@ again in the same way.
        and the output idle is recorded as a figure.
      - Cycle model timing cases.
      - open
+   * - 23
+     - The outline was sized for 9,500 µm² of routed cells, but the first
+       synthesis gave about 29,000 µm² before clock gating; at 290 x 193 µm
+       global placement stops with 120.6% of the free rows taken.
+     - high
+     - The outline grows to 398.7 x 265.7 µm (3:2), placing at 51%; macro
+       regions, sensor position and supply feed points follow it. It is fixed
+       at RTL freeze from the routed cell area. The cell count stays open.
+     - Floorplan check in CI; size item in the open list.
+     - open

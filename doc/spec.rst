@@ -268,8 +268,13 @@ The outline is a 3:2 rectangle, long west to east, sized for 56% utilization of
 the routed block. The macros cover 21,934 µm²: twelve 256x128 (16.72 x 84 µm),
 six 256x64 (16.72 x 42 µm), two 128x64 (16.72 x 21.6 µm) and the 12 x 12 µm
 sensor. With about 9,500 µm² of routed cells the core is
-(21,934 + 9,500)/0.56 = 56,130 µm², or 290 x 193 µm. The first full pass measures
-the routed cell area, and the outline is fixed from it at RTL freeze.
+(21,934 + 9,500)/0.56 = 56,130 µm², or 290 x 193 µm. The first full synthesis
+gave about 29,000 µm² of cells before clock gating, and the netlist did not fit
+that outline (global placement needed 120.6% of the free rows). The outline is
+now 398.7 x 265.7 µm (core 394.4 x 261.4 µm), in which the first placement
+reached 51% utilization, leaving room for the clock tree, hold buffers and
+routing growth. The first full pass measures the routed cell area, and the
+outline is fixed from it at RTL freeze.
 
 ===============  ========================================================================
 Region           Contents
