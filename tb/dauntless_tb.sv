@@ -76,8 +76,15 @@ module dauntless_tb;
   localparam int SETUP_TWIDDLE_VALUE = 10;
   localparam int SETUP_TWIDDLE_CASE = 11;
   localparam int SETUP_TWIDDLE_ZERO_CASE = 12;
-  localparam int SETUP_REJECTED_COUNT = 13;
-  localparam int SETUP_REJECTED = 14;
+  localparam int SETUP_SHIFT_PLAN_INDEX = 13;
+  localparam int SETUP_SHIFT_PLAN_CASE = 14;
+  localparam int SETUP_SHIFT_PLAN_WORDS = 15;
+  localparam int SETUP_EARLY_PLAN_INDEX = 18;
+  localparam int SETUP_EARLY_PLAN_WORDS = 19;
+  localparam int SETUP_EARLY_SATURATION_FIRST = 22;
+  localparam int SETUP_EARLY_SATURATION_COUNT = 23;
+  localparam int SETUP_REJECTED_COUNT = 24;
+  localparam int SETUP_REJECTED = 25;
 
   // Ports
   logic clk = 1'b0;
@@ -144,7 +151,8 @@ module dauntless_tb;
   logic [63:0] case_words [MAX_CASES];
   logic [31:0] twiddle_words [512];
   logic [31:0] table_words [SIZE_COUNT * 4];
-  logic [31:0] setup_words [64];
+  logic [31:0] pattern_words [SIZE_COUNT * 4];
+  logic [31:0] setup_words [96];
 
   // Run state
   string test_name = "";
@@ -737,6 +745,13 @@ module dauntless_tb;
     apb_write_expect(REG_PLAN_COMMIT, setup_words[SETUP_PLAN_INDEX], expect_error);
   endtask
 
+  task automatic commit_setup_plan(input int index_field, input int words_field);
+    stage_plan(setup_words[words_field], setup_words[words_field + 1], setup_words[words_field + 2]);
+    apb_write(REG_PLAN_COMMIT, setup_words[index_field]);
+    check_entry(int'(setup_words[index_field]), setup_words[words_field], setup_words[words_field + 1],
+                setup_words[words_field + 2], "committed setup plan");
+  endtask
+
   task automatic commit_default(input int size_index);
     stage_plan(table_words[4 * size_index], table_words[4 * size_index + 1], table_words[4 * size_index + 2]);
     apb_write(REG_PLAN_COMMIT, 32'(size_index));
@@ -979,6 +994,38 @@ module dauntless_tb;
     wait_idle();
     check_counters("after the traffic that followed rst_n");
 
+    // Assert rst_n while the sink holds a beat back and the pipe stalls
+    $display("[%0t] rst_n alone while the sink stalls", $realtime);
+    sink_mode = SINK_STOPPED;
+    void'(send(qpsk_case(9)));
+    void'(send(low_case(9)));
+    while (!m_axis_tvalid) @(posedge clk);
+    wait_clk(300);
+    between_clk_edges();
+    rst_n = 1'b0;
+    forget_engine();
+    sink_mode = SINK_READY;
+    wait_pclk(6);
+    between_clk_edges();
+    rst_n = 1'b1;
+    edges = 0;
+    while (!s_axis_tready) begin
+      @(posedge clk);
+      edges++;
+      if (edges > RELEASE_LIMIT) begin
+        report_error($sformatf("s_axis_tready still low %0d cycles after rst_n rose in a stall", edges));
+        break;
+      end
+    end
+
+    // No transform can be complete yet, so nothing may leave
+    repeat (100) begin
+      @(posedge clk);
+      if (m_axis_tvalid) report_error("m_axis_tvalid high right after rst_n ended a stall");
+    end
+    wait_idle();
+    check_counters("after rst_n in a stall");
+
     // An odd twiddle write that waits when rst_n falls
     $display("[%0t] rst_n during an odd twiddle write", $realtime);
     disable_and_wait_load();
@@ -1122,6 +1169,7 @@ module dauntless_tb;
     int next;
     int target;
     int stop_cycles [2] = '{10000, 20000};
+    int mixed [8] = '{0, 6, 10, 13, 3, 8, 11, 14};
     set_enable(1'b1);
     next = 0;
     for (int round = 0; round < 2; round++) begin
@@ -1176,12 +1224,20 @@ module dauntless_tb;
     for (int count = 0; count < 8; count++) void'(send(count % 2 == 0 ? qpsk_case(sizes[count]) : low_case(sizes[7 - count])));
     wait_idle();
     source_spacing = 2;
+
+    // Change the radix of stage 7 at every transform while the sink takes beats irregularly
+    $display("[%0t] irregular sink over stage 7 radices 1 to 4", $realtime);
+    sink_mode = SINK_IRREGULAR;
+    for (int count = 0; count < 8; count++) void'(send(count % 2 == 0 ? qpsk_case(mixed[count]) : low_case(mixed[count])));
+    wait_idle();
+    sink_mode = SINK_READY;
     check_counters("back-pressure");
   endtask
 
   // Malformed transforms and saturation
   task automatic test_errors();
     int first;
+    int size_index;
     set_enable(1'b1);
     apb_check(REG_STATUS, 32'h0, STATUS_SAT | STATUS_LEN_ERR | STATUS_SIZE_ERR, "STATUS before errors");
 
@@ -1235,6 +1291,27 @@ module dauntless_tb;
     apb_write(REG_STATUS, STATUS_SAT);
     apb_check(REG_STATUS, 32'h0, STATUS_SAT, "STATUS.SAT after W1C");
     check_counters("after clearing SAT");
+
+    // With less shift in stage 2, frames clamp every output of its radix-5 butterfly at both bounds
+    size_index = int'(setup_words[SETUP_EARLY_PLAN_INDEX]);
+    $display("[%0t] saturation in the early stages, size index %0d", $realtime, size_index);
+    disable_and_wait_load();
+    commit_setup_plan(SETUP_EARLY_PLAN_INDEX, SETUP_EARLY_PLAN_WORDS);
+    set_enable(1'b1);
+    first = int'(setup_words[SETUP_EARLY_SATURATION_FIRST]);
+    for (int count = 0; count < int'(setup_words[SETUP_EARLY_SATURATION_COUNT]); count++) begin
+      void'(send(first + count));
+      void'(send(low_case(9)));
+    end
+    wait_idle();
+    disable_and_wait_load();
+    commit_default(size_index);
+    check_default_entry(size_index, "entry put back after the early saturation plan");
+    set_enable(1'b1);
+    void'(send(qpsk_case(size_index)));
+    wait_idle();
+    check_counters("early saturation");
+    apb_check(REG_STATUS, STATUS_SAT, STATUS_SAT, "STATUS.SAT after early saturation");
   endtask
 
   // Registers, table and twiddle loading rules
@@ -1373,8 +1450,37 @@ module dauntless_tb;
     end
     commit_default(plan_index);
     check_default_entry(plan_index, "entry put back");
+
+    // Commit a legal plan unlike the default to every entry, then the defaults again
+    $display("[%0t] plans committed to all %0d entries and read back", $realtime, SIZE_COUNT);
+    for (size_index = 0; size_index < SIZE_COUNT; size_index++) begin
+      stage_plan(pattern_words[4 * size_index], pattern_words[4 * size_index + 1], pattern_words[4 * size_index + 2]);
+      apb_write(REG_PLAN_COMMIT, 32'(size_index));
+    end
+    for (size_index = 0; size_index < SIZE_COUNT; size_index++)
+      check_entry(size_index, pattern_words[4 * size_index], pattern_words[4 * size_index + 1],
+                  pattern_words[4 * size_index + 2], "committed pattern");
+    for (size_index = 0; size_index < SIZE_COUNT; size_index++) commit_default(size_index);
+    for (size_index = 0; size_index < SIZE_COUNT; size_index++) check_default_entry(size_index, "default committed again");
+
     set_enable(1'b1);
     void'(send(qpsk_case(plan_index)));
+    wait_idle();
+
+    // Other shifts, K and gain, so that the exponent moves
+    size_index = int'(setup_words[SETUP_SHIFT_PLAN_INDEX]);
+    $display("[%0t] shift plan for size index %0d", $realtime, size_index);
+    disable_and_wait_load();
+    commit_setup_plan(SETUP_SHIFT_PLAN_INDEX, SETUP_SHIFT_PLAN_WORDS);
+    set_enable(1'b1);
+    void'(send(int'(setup_words[SETUP_SHIFT_PLAN_CASE])));
+    void'(send(low_case(2)));
+    wait_idle();
+    disable_and_wait_load();
+    commit_default(size_index);
+    check_default_entry(size_index, "entry put back after the shift plan");
+    set_enable(1'b1);
+    void'(send(qpsk_case(size_index)));
     wait_idle();
 
     // Twiddle writes while the engine drains
@@ -1552,6 +1658,7 @@ module dauntless_tb;
     $readmemh("tests/cases/cases.hex", case_words);
     $readmemh("tests/cases/twiddle.hex", twiddle_words);
     $readmemh("tests/cases/table.hex", table_words);
+    $readmemh("tests/cases/patterns.hex", pattern_words);
     $readmemh("tests/cases/setup.hex", setup_words);
     $display("[%0t] test %s, clk period %0.4f ns, %0d cases", $realtime, test_name, clk_period, setup_words[SETUP_CASE_COUNT]);
 

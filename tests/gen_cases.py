@@ -7,6 +7,8 @@ import random
 import re
 import sys
 
+import numpy as np
+
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, ROOT)
 
@@ -31,6 +33,9 @@ PLAN_INDEX = 4
 SATURATION_PATTERNS = ("constant", "alternating")
 SATURATION_COUNT = 4
 TWIDDLE_OFFSET = (-300, 200)
+SHIFT_PLAN_INDEX = 21
+EARLY_STAGE = 2
+EARLY_FRAMES = 12
 
 SETUP_FIELDS = (
     "case_count",
@@ -46,6 +51,17 @@ SETUP_FIELDS = (
     "twiddle_value",
     "twiddle_case",
     "twiddle_zero_case",
+    "shift_plan_index",
+    "shift_plan_case",
+    "shift_plan_nk",
+    "shift_plan_radix",
+    "shift_plan_shift_gain",
+    "early_plan_index",
+    "early_plan_nk",
+    "early_plan_radix",
+    "early_plan_shift_gain",
+    "early_saturation_first",
+    "early_saturation_count",
     "rejected_count",
 )
 
@@ -183,6 +199,131 @@ def find_twiddle_test(frames):
     raise RuntimeError("no size uses both pairs of a twiddle word")
 
 
+class RecordingClamp(model.Clamp):
+    """Clamp that notes which bound each call hit, and can replace the value that one call gives at a bound."""
+
+    created = []
+    replaced = None
+
+    def __init__(self, frames):
+        super().__init__(frames)
+        self.index = len(RecordingClamp.created)
+        self.hits = []
+        RecordingClamp.created.append(self)
+
+    def __call__(self, value, bits, scale=0):
+        low = -(1 << (bits - 1))
+        high = (1 << (bits - 1)) - 1
+        call = len(self.hits)
+        self.hits.append((bool((value > high).any()), bool((value < low).any())))
+        result = super().__call__(value, bits, scale)
+        if RecordingClamp.replaced is not None and RecordingClamp.replaced[:2] == (self.index, call):
+            bound, other = RecordingClamp.replaced[2:]
+            result = np.where(value > high if bound == "high" else value < low, other, result)
+        return result
+
+
+def recorded_transform(samples, size_index, table=None, replaced=None):
+    # Run the model with recording clamps, in creation order: gain, then twiddle and butterfly of each stage
+    original = model.Clamp
+    model.Clamp = RecordingClamp
+    RecordingClamp.created = []
+    RecordingClamp.replaced = replaced
+    try:
+        result = transform(samples, size_index, table=table)
+        hits = [clamp.hits for clamp in RecordingClamp.created]
+    finally:
+        model.Clamp = original
+        RecordingClamp.replaced = None
+    return result, hits
+
+
+def early_frames(n, rng):
+    levels = (32767, -32768, 0)
+    frames = [("constant", [(i, q)] * n) for i in levels for q in levels if (i, q) != (0, 0)]
+    frames += [("qpsk", qpsk_frame(n, rng)) for _ in range(EARLY_FRAMES)]
+    return frames
+
+
+def early_saturation_cases():
+    """A plan with radix 5 and a smaller shift in stage 2, and frames that clamp every output of
+    that butterfly at each bound, where a clamp value one bit off shows at the output."""
+    high = (1 << (MANTISSA_W - 1)) - 1
+    low = -(1 << (MANTISSA_W - 1))
+    clamp = 2 * EARLY_STAGE
+    for size_index, entry in enumerate(model.DEFAULT_TABLE):
+        radix = entry["radices"][EARLY_STAGE - 1]
+        if radix != 5:
+            continue
+        for shift in range(entry["shifts"][EARLY_STAGE - 1]):
+            shifts = list(entry["shifts"])
+            shifts[EARLY_STAGE - 1] = shift
+            plan = dict(entry, shifts=shifts)
+            table = list(model.DEFAULT_TABLE)
+            table[size_index] = plan
+            # The model clamps the real and imaginary part of each output in a call of its own
+            wanted = {(call, bound) for call in range(2 * radix) for bound in ("high", "low")}
+            chosen = []
+            for name, samples in early_frames(entry["n"], random.Random(3000 + size_index)):
+                result, hits = recorded_transform(samples, size_index, table)
+                covered = set()
+                for call, bound in wanted:
+                    if not hits[clamp][call][0 if bound == "high" else 1]:
+                        continue
+                    # Change bit 1 of the clamp value and keep the frame only if the output moves
+                    other = (high if bound == "high" else low) ^ 2
+                    moved, _ = recorded_transform(samples, size_index, table, (clamp, call, bound, other))
+                    if moved["out"] != result["out"]:
+                        covered.add((call, bound))
+                if covered:
+                    wanted -= covered
+                    chosen.append((samples, f"{name} N={entry['n']} clamps {len(covered)} of the stage {EARLY_STAGE} outputs"))
+                if not wanted:
+                    return size_index, plan, table, chosen
+    raise RuntimeError(f"no plan and frames clamp every output of stage {EARLY_STAGE} visibly")
+
+
+def commit_patterns(table):
+    """A legal entry for every size index that differs from the default in every field it can."""
+    patterns = []
+    for entry in table:
+        plans = [plan for plan in plan_rules.legal_plans(entry["n"]) if list(plan) != entry["radices"]]
+        radices = list(entry["radices"])
+        if plans:
+            radices = list(max(plans, key=lambda plan: sum(old != new for old, new in zip(entry["radices"], plan))))
+        pattern = dict(n=entry["n"], k=7 - entry["k"], radices=radices,
+                       shifts=[plan_rules.SHIFT_MAX - shift for shift in entry["shifts"]],
+                       gain=~entry["gain"] & 0xFFFF)
+        if plan_rules.check_plan(pattern["n"], pattern["radices"], pattern["shifts"]) is not None:
+            raise RuntimeError(f"pattern for N={entry['n']} is not legal")
+        patterns.append(pattern)
+    return patterns
+
+
+def shift_plan(entry, samples, size_index):
+    """The default radices with other shifts, K and gain, so that the exponent moves and nothing saturates."""
+    reference = transform(samples, size_index)
+    for k in (entry["k"] + 1, entry["k"] - 1, entry["k"] + 2):
+        gain = round(2 ** (16 + k) / math.sqrt(entry["n"]))
+        if k < 0 or gain > 0xFFFF:
+            continue
+        for stage in range(plan_rules.STAGES):
+            for step in (1, -1):
+                shifts = list(entry["shifts"])
+                shifts[stage] += step
+                if not 0 <= shifts[stage] <= plan_rules.SHIFT_MAX:
+                    continue
+                candidate = dict(entry, k=k, gain=gain, shifts=shifts)
+                table = list(model.DEFAULT_TABLE)
+                table[size_index] = candidate
+                result = transform(samples, size_index, table=table)
+                if result["saturated"] or result["exponent"] == reference["exponent"]:
+                    continue
+                if result["out"] != reference["out"]:
+                    return candidate, table
+    raise RuntimeError(f"no shift plan for size index {size_index}")
+
+
 def stage_legal_plans(n):
     # Radix lists that keep every stage limit, for a size beyond the largest one
     largest = plan_rules.N_MAX
@@ -299,6 +440,27 @@ def main():
         lambda: cases.add(qpsk[twiddle_index], twiddle_index, f"twiddle pair {pair} zero"))
     print(f"  twiddle rewrite: pair {pair}, size index {twiddle_index}")
 
+    # Other shifts, K and gain on the default radices
+    shift_entry, shift_table = shift_plan(table[SHIFT_PLAN_INDEX], qpsk[SHIFT_PLAN_INDEX], SHIFT_PLAN_INDEX)
+    setup["shift_plan_index"] = SHIFT_PLAN_INDEX
+    setup["shift_plan_case"], _ = cases.add(qpsk[SHIFT_PLAN_INDEX], SHIFT_PLAN_INDEX,
+                                            f"shift plan N={shift_entry['n']}", table=shift_table)
+    setup["shift_plan_nk"], setup["shift_plan_radix"], setup["shift_plan_shift_gain"] = staging_words(shift_entry)
+    print(f"  shift plan for size index {SHIFT_PLAN_INDEX}: shifts {shift_entry['shifts']}, K {shift_entry['k']}")
+
+    # Clamps in the butterflies of the first stages
+    early_index, early_entry, early_table, early_frames_chosen = early_saturation_cases()
+    setup["early_plan_index"] = early_index
+    setup["early_plan_nk"], setup["early_plan_radix"], setup["early_plan_shift_gain"] = staging_words(early_entry)
+    print(f"  early saturation plan for size index {early_index}: shifts {early_entry['shifts']}")
+    setup["early_saturation_first"] = len(cases.descriptors)
+    for samples, note in early_frames_chosen:
+        _, result = cases.add(samples, early_index, note, table=early_table)
+        if not result["saturated"]:
+            raise RuntimeError(f"early saturation case does not saturate: {note}")
+        print(f"  {note}")
+    setup["early_saturation_count"] = len(cases.descriptors) - setup["early_saturation_first"]
+
     # Rejected plans
     rejected = rejected_plans()
     setup["rejected_count"] = len(rejected)
@@ -312,6 +474,12 @@ def main():
         table_words.extend(staging_words(entry) + (0,))
         table_notes.extend([f"N={entry['n']}", "", "", ""])
     write_words("table.hex", table_words, 8, table_notes)
+    pattern_words = []
+    pattern_notes = []
+    for entry in commit_patterns(table):
+        pattern_words.extend(staging_words(entry) + (0,))
+        pattern_notes.extend([f"N={entry['n']}", "", "", ""])
+    write_words("patterns.hex", pattern_words, 8, pattern_notes)
     write_words("cases.hex", cases.descriptors, 16, cases.notes)
     write_words("samples_in.hex", cases.inputs, 8)
     write_words("samples_out.hex", cases.outputs, 8)
