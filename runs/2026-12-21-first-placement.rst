@@ -32,7 +32,9 @@ First repair, legalized         −76.14      −497.87    8.2%
 Second repair, legalized        +32.35      0          not counted
 ==============================  ==========  =========  ===========
 
-The second pass is now part of ``flow/place.tcl``. Neither figure includes the
+The second pass is now part of ``flow/place.tcl``. The CI run of commit bbbd048,
+with the pass in the flow, gave a worst slack of +35.2 ps and no failing
+endpoint, at 51.4% utilization. Neither figure includes the
 clock tree, so the port budgets from the mean clock arrival and hold are not
 judged yet; both need the clock tree stage. The twiddle unit's first-pair
 choice stays the first thing to move off the multiplier input if the clock tree

@@ -49,6 +49,8 @@ against 832 ps required in stage 5). Because one path missed by far, synthesis
 relaxed the whole clock. The butterfly, the SRAM stage control and the
 sequencer's plan path were restructured afterwards; their records follow.
 
-``MANTISSA_W`` stays at the size that comes nearest the planned cell count
-within 14 to 18, which is 14 once the bench vectors at W = 14 pass; the lowest
-SQNR at W = 14 is 54.4 dB (N = 3,240), above the required 50 dB.
+``MANTISSA_W`` was then set to 14, the width that comes nearest the planned
+cell count within 14 to 18, after the nine bench runs passed on vectors
+generated at W = 14. The lowest SQNR at W = 14 is 54.4 dB (N = 3,240), above
+the required 50 dB. Inferring clock gates in synthesis later brought the
+netlist to 160,322 cells (see the placement record).

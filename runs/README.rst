@@ -13,6 +13,7 @@ Date        Commit   Stage reached             WNS (ps)   TNS (ps)   Hold    Ove
 2026-12-21  4a6f560  synthesis                 −474 (1)   −1.18e6    \-      \-        \-     50,738 (2)  2026-12-21-first-synthesis.rst
 2026-12-21  0f6ece5  global placement, repair  −76.1      −498       \-      \-        \-     52,997      2026-12-21-first-placement.rst
 2026-12-21  0f6ece5  placement, second repair  +32.4      0          \-      \-        \-     52,899      2026-12-21-first-placement.rst
+2026-12-21  bbbd048  placement, second repair  +35.2      0          \-      \-        \-     52,949      2026-12-21-first-placement.rst
 ==========  =======  ========================  =========  =========  ======  ========  =====  ==========  ===============================
 
 (1) By synthesis's own path report with ideal clocks and fan-out wires. (2)
