@@ -29,7 +29,7 @@ and threshold swaps only (margin 10 ps), closed every endpoint:
 After                           WNS (ps)    TNS (ps)   SLVT share
 ==============================  ==========  =========  ===========
 First repair, legalized         −76.14      −497.87    8.2%
-Second repair, legalized        +32.35      0          not counted
+Second repair, legalized        +32.35      0          10.2% (CI run)
 ==============================  ==========  =========  ===========
 
 The second pass is now part of ``flow/place.tcl``. The CI run of commit bbbd048,

@@ -23,7 +23,7 @@ Figures come from the CI run of commit bbbd048 (layout) and f5c9cb1 (bench and m
 | SQNR, full-scale QPSK, every size | ≥ 50 dB | 54.4 dB at W = 14 (60.2 dB at W = 16) | `model/`, doc/tables/size_table.rst |
 | Utilization | 56% | 51.4% placed in 398.7 x 265.7 µm, outline not frozen | `make place` |
 | Cells | about 51,000 (estimate) | 160,322 synthesized (45,811 registers) | `make synth`, runs/2026-12-21-first-synthesis.rst |
-| SLVT share | ≤ 35% of cells | 8.2% before the last repair | placed netlist |
+| SLVT share | ≤ 35% of cells | 10.2% of placed cells | `make check` (scripts/check_floorplan.py) |
 | Hold at SS and FF | slack ≥ 0 | not run: needs the clock tree | |
 | Static IR drop | ≤ 3%, ≤ 1.5% at the sensor | not run: needs the routed design | |
 | Signals on M1–M7 | M8/M9 power only | set in the flow, not routed yet | flow/settings.tcl |
