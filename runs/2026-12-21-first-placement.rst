@@ -25,12 +25,13 @@ unit's choice between the held first pair and the table pair, with a fan-out of
 cells on such paths. A second repair pass on the legal placement, using sizing
 and threshold swaps only (margin 10 ps), closed every endpoint:
 
-==============================  ==========  =========  ===========
-After                           WNS (ps)    TNS (ps)   SLVT share
-==============================  ==========  =========  ===========
-First repair, legalized         −76.14      −497.87    8.2%
-Second repair, legalized        +32.35      0          10.2% (CI run)
-==============================  ==========  =========  ===========
+============================  ========  ========  ===========
+After                         WNS (ps)  TNS (ps)  SLVT share
+============================  ========  ========  ===========
+First repair, legalized       −76.14    −497.87   8.2%
+Second repair, legalized      +32.35    0         not counted
+Second repair, CI of bbbd048  +35.17    0         10.2%
+============================  ========  ========  ===========
 
 The second pass is now part of ``flow/place.tcl``. The CI run of commit bbbd048,
 with the pass in the flow, gave a worst slack of +35.2 ps and no failing
