@@ -13,5 +13,8 @@ EQUIVALENCE = tools/equiv.sh
 # Four-state reset check
 XCHECK = tools/xcheck.sh
 
+# Scan shift simulation
+SCAN_FLUSH = tools/scan_flush.sh
+
 # Sign-off
 SIGNOFF = signoff
