@@ -12,6 +12,8 @@ import tomllib
 # A placed design sits below the routed target by the clock tree, hold buffers and repair still to come.
 UTILISATION_BELOW = 8.0
 UTILISATION_ABOVE = 2.0
+# The routed layout is held within one point of the target either way.
+FINAL_TOLERANCE = 1.0
 ASPECT_TOLERANCE = 0.01
 SIGNAL_LAYERS = {f"M{n}" for n in range(1, 8)}
 ORIENTATIONS = {"N": "R0", "FN": "MY"}
@@ -193,11 +195,12 @@ def read_pending(path):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Holds a placed layout to the floorplan and scan targets.")
+    parser = argparse.ArgumentParser(description="Holds a placed or routed layout to the floorplan and scan targets.")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--signoff", default="signoff/dauntless.toml")
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--final", action="store_true", help="judge the routed layout")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -208,7 +211,8 @@ def main():
     sizes = read_lef_sizes(lefs)
     layout = Def(args.def_file)
     check = Checker(read_pending(args.pending))
-    print(f"check_floorplan: {args.def_file}, {len(layout.components)} instances", flush=True)
+    stage = "routed" if args.final else "placed"
+    print(f"check_floorplan: {args.def_file}, {len(layout.components)} instances, judged as {stage}", flush=True)
 
     sram_masters = set(words(settings["sram_masters"]))
     srams = {name: box_of(item, sizes) for name, item in layout.components.items() if item["master"] in sram_masters}
@@ -222,6 +226,8 @@ def main():
                  f"{die_width:.2f} x {die_height:.2f} um, {aspect:.3f} against 3:2 within {ASPECT_TOLERANCE:.0%}")
 
     # Utilisation
+    # Utilisation is the area of the standard cells, taps and macros over the core area, as the outline is sized.
+    # Fill and decap cells are left out.
     margin = float(settings["core_margin"])
     core = [layout.die[0] + margin, layout.die[1] + margin, layout.die[2] - margin, layout.die[3] - margin]
     core_area = (core[2] - core[0]) * (core[3] - core[1])
@@ -231,9 +237,15 @@ def main():
     utilisation = 100.0 * used / core_area
     target = float(settings["utilization_target"])
     check.report("placed", not unplaced, f"{len(unplaced)} instances unplaced")
-    low, high = target - UTILISATION_BELOW, target + UTILISATION_ABOVE
-    check.report("utilisation", low <= utilisation <= high,
-                 f"{utilisation:.1f}% of the core, between {low:.0f}% and {high:.0f}% for a routed {target:.0f}%")
+    if args.final:
+        low, high = target - FINAL_TOLERANCE, target + FINAL_TOLERANCE
+        check.report("final_utilisation", low <= utilisation <= high,
+                     f"{utilisation:.1f}% of the routed core ({used:.0f} of {core_area:.0f} um2), "
+                     f"{target:.0f}% within {FINAL_TOLERANCE:g} point")
+    else:
+        low, high = target - UTILISATION_BELOW, target + UTILISATION_ABOVE
+        check.report("utilisation", low <= utilisation <= high,
+                     f"{utilisation:.1f}% of the core, between {low:.0f}% and {high:.0f}% for a routed {target:.0f}%")
 
     # Threshold voltage mix
     cells = [item["master"] for item in layout.components.values()
@@ -325,6 +337,17 @@ def main():
     check.report("scan_enable", wanted and not missing,
                  f"{len(wanted) - len(missing)} of {len(wanted)} scan flops and clock gates take scan_en at SE"
                  + (f", not {missing[:3]}" if missing else ""))
+    wanted_clock = {int(chain): clock for clock, members in zip(*[iter(words(settings["scan_chains"]))] * 2)
+                    for chain in words(members)}
+    domains = clock_domains(layout, sorted(set(wanted_clock.values())))
+    mixed = []
+    for index, flops in sorted(chains.items()):
+        seen = set().union(*(domains.get(flop, {"no clock"}) for flop in flops))
+        if seen != {wanted_clock.get(index)}:
+            mixed.append(f"{index} ({', '.join(sorted(seen))})")
+    check.report("scan_clocks", chains and not mixed,
+                 f"{len(chains) - len(mixed)} of {len(chains)} chains hold flops of their own clock alone"
+                 + (f", not chain {', '.join(mixed[:3])}" if mixed else ""))
     pattern = settings["synchronizer_first"].replace(".", r"\.").replace("*", ".*")
     bad_ends = [flops[-1] for flops in chains.values() if flops and re.fullmatch(pattern, flops[-1])]
     check.report("scan_ends", not bad_ends, f"{len(bad_ends)} chains end on a synchronizer's first stage")
@@ -366,6 +389,43 @@ def scan_enable_pins(layout):
                         following.append(driven)
         frontier = following
     return reached
+
+
+def clock_domains(layout, clocks):
+    # Follow each clock port through buffers, inverters and clock gates to the flops' clock pins
+    readers = {}
+    outputs = {}
+    ports = {}
+    for name, net in layout.nets.items():
+        for component, pin in net["terms"]:
+            if component == "PIN":
+                ports[pin] = name
+            else:
+                readers.setdefault(name, []).append((component, pin))
+                outputs[(component, pin)] = name
+    domains = {}
+    for clock in clocks:
+        frontier = [ports[clock]] if clock in ports else []
+        seen = set(frontier)
+        while frontier:
+            following = []
+            for net in frontier:
+                for component, pin in readers.get(net, []):
+                    master = layout.components.get(component, {}).get("master", "")
+                    if master.startswith(("SDFH", "DFF")) and pin == "CLK":
+                        domains.setdefault(component, set()).add(clock)
+                        continue
+                    if master.startswith("ICG") and pin == "CLK":
+                        driven = outputs.get((component, "GCLK"))
+                    elif master.startswith(("BUF", "INV", "CKINV", "HB")) and pin == "A":
+                        driven = outputs.get((component, "Y"))
+                    else:
+                        continue
+                    if driven and driven not in seen:
+                        seen.add(driven)
+                        following.append(driven)
+            frontier = following
+    return domains
 
 
 def trace_chains(layout):
