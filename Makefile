@@ -14,6 +14,7 @@ KIT_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 KIT_LEFS := $(FLOW_HOME)/platforms/asap7/lef
 SIGNOFF_CONFIG := signoff/dauntless.toml
 SIGNOFF_JOBS ?= 4
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # Sources
 DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
@@ -31,7 +32,7 @@ LEFS := $(foreach vt,R L SL,$(KIT_LEFS)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 FLOW_INPUTS := flow/settings.tcl flow/common.tcl constraints/func.sdc views/thermal_droop_sensor.lef \
     views/thermal_droop_sensor_ss.lib views/thermal_droop_sensor_ff.lib
 
-.PHONY: all synth floorplan pdn place picture equiv early check ci signoff clean FORCE
+.PHONY: all synth floorplan pdn place cts grt route eco final gds check_final scan ir picture equiv early check ci signoff clean FORCE
 
 all: place
 
@@ -54,6 +55,21 @@ $(FLOW_DIR)/pdn.sha256: $(FLOW_DIR)/1_floorplan.odb flow/pdn.tcl $(FLOW_INPUTS) 
 $(FLOW_DIR)/place.sha256: $(FLOW_DIR)/2_pdn.odb flow/place.tcl $(FLOW_INPUTS) FORCE
 	$(content_stamp)
 
+$(FLOW_DIR)/cts.sha256: $(FLOW_DIR)/3_place.odb flow/cts.tcl flow/clock_report.tcl $(FLOW_INPUTS) FORCE
+	$(content_stamp)
+
+$(FLOW_DIR)/grt.sha256: $(FLOW_DIR)/4_cts.odb flow/route.tcl $(FLOW_INPUTS) FORCE
+	$(content_stamp)
+
+$(FLOW_DIR)/droute.sha256: $(FLOW_DIR)/5_1_grt.odb flow/droute.tcl $(FLOW_INPUTS) FORCE
+	$(content_stamp)
+
+$(FLOW_DIR)/eco.sha256: $(FLOW_DIR)/5_2_route.odb flow/eco.tcl $(FLOW_INPUTS) FORCE
+	$(content_stamp)
+
+$(FLOW_DIR)/final.sha256: $(FLOW_DIR)/5_3_eco.odb flow/final.tcl flow/clock_report.tcl $(FLOW_INPUTS) FORCE
+	$(content_stamp)
+
 # Synthesis
 synth: $(SYNTH_DIR)/dauntless.v
 
@@ -71,6 +87,12 @@ $(SYNTH_DIR)/dauntless.v: $(SYNTH_DIR)/inputs.sha256
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 pdn: $(FLOW_DIR)/2_pdn.odb
 place: $(FLOW_DIR)/3_place.odb
+cts: $(FLOW_DIR)/4_cts.odb
+grt: $(FLOW_DIR)/5_1_grt.odb
+route: $(FLOW_DIR)/5_2_route.odb
+eco: $(FLOW_DIR)/5_3_eco.odb
+final: $(FLOW_DIR)/6_final.odb
+gds: $(FLOW_DIR)/6_final.gds
 
 $(FLOW_DIR)/1_floorplan.odb: $(FLOW_DIR)/floorplan.sha256
 	@echo "floorplan: from $(SYNTH_DIR)/dauntless.v"
@@ -88,11 +110,47 @@ $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/place.sha256
 	@FLOW_OUT=$(FLOW_DIR) $(LAYOUT) flow/place.tcl > $(FLOW_DIR)/place.log 2>&1 || { tail -20 $(FLOW_DIR)/place.log; exit 1; }
 	@grep -h "^place:" $(FLOW_DIR)/place.log
 
+$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/cts.sha256
+	@echo "cts: clock trees and repair"
+	@FLOW_OUT=$(FLOW_DIR) $(LAYOUT) flow/cts.tcl > $(FLOW_DIR)/cts.log 2>&1 || { tail -20 $(FLOW_DIR)/cts.log; exit 1; }
+	@grep -h "^cts:" $(FLOW_DIR)/cts.log
+
+$(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/grt.sha256
+	@echo "grt: global routing and repair"
+	@FLOW_OUT=$(FLOW_DIR) $(LAYOUT) flow/route.tcl > $(FLOW_DIR)/grt.log 2>&1 || { tail -20 $(FLOW_DIR)/grt.log; exit 1; }
+	@grep -h "^grt:" $(FLOW_DIR)/grt.log
+
+$(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/droute.sha256
+	@echo "route: detailed routing"
+	@FLOW_OUT=$(FLOW_DIR) $(LAYOUT) flow/droute.tcl > $(FLOW_DIR)/droute.log 2>&1 || { tail -20 $(FLOW_DIR)/droute.log; exit 1; }
+	@grep -h "DRT-0199\|violations" $(FLOW_DIR)/droute.log | tail -3
+
+$(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/eco.sha256
+	@echo "eco: repair on extracted wires"
+	@FLOW_OUT=$(FLOW_DIR) $(LAYOUT) flow/eco.tcl > $(FLOW_DIR)/eco.log 2>&1 || { tail -20 $(FLOW_DIR)/eco.log; exit 1; }
+	@grep -h "^eco:" $(FLOW_DIR)/eco.log
+
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/final.sha256
+	@echo "final: fill, database and reports"
+	@FLOW_OUT=$(FLOW_DIR) $(LAYOUT) flow/final.tcl > $(FLOW_DIR)/final.log 2>&1 || { tail -20 $(FLOW_DIR)/final.log; exit 1; }
+	@grep -h "^final:" $(FLOW_DIR)/final.log
+
+# GDS merge
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb flow/gds.py
+	$(KLAYOUT_PYTHON) flow/gds.py --def $(FLOW_DIR)/6_final.def --tech $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	    $(foreach lef,$(KIT_LEFS)/asap7_tech_1x_201209.lef $(LEFS),--lef $(abspath $(lef))) \
+	    $(foreach gds,$(wildcard $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_*_220121a.gds),--gds $(gds)) \
+	    --allow-empty 'fakeram.*|thermal_droop_sensor' --out $@ > $(FLOW_DIR)/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/gds.log; exit 1; }
+	@tail -1 $(FLOW_DIR)/gds.log
+
 # Layout picture
-picture: runs/placed.png
+picture: runs/placed.png runs/routed.png
 
 runs/placed.png: $(FLOW_DIR)/3_place.odb flow/picture.tcl
 	PICTURE_DEF=$(FLOW_DIR)/3_place.def PICTURE=$@ $(PICTURE) flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
+
+runs/routed.png: $(FLOW_DIR)/6_final.odb flow/picture.tcl
+	PICTURE_DEF=$(FLOW_DIR)/6_final.def PICTURE=$@ $(PICTURE) flow/picture.tcl > $(FLOW_DIR)/picture_routed.log 2>&1
 
 # Placed netlist against the RTL
 equiv: $(EQUIV_DIR)/passed
@@ -124,11 +182,27 @@ ci:
 	echo "ci: flow status $$flow_status, function checks status $$function_status"; \
 	test $$flow_status -eq 0 && test $$function_status -eq 0
 
-# Full sign-off, after the project's own checks
-signoff: place
-	$(MAKE) check
-	$(XCHECK)
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+# Routed layout against the floorplan and scan targets
+check_final: $(FLOW_DIR)/6_final.odb
+	python3 scripts/check_floorplan.py --final --def $(FLOW_DIR)/6_final.def --settings flow/settings.tcl
+
+# Scan shift simulation of the routed netlist
+scan: $(FLOW_DIR)/6_final.odb
+	$(SCAN_FLUSH) $(FLOW_DIR)/6_final.v
+
+# Drop at the sensor's pins, from the last whole sign-off run
+ir:
+	python3 scripts/check_ir.py --ir $(BUILD)/signoff/dauntless/ir --def $(FLOW_DIR)/6_final.def
+
+# Full sign-off with the project's own checks of the targets that it does not measure
+signoff: gds
+	@status=0; \
+	$(MAKE) check_final || status=1; \
+	$(MAKE) scan || status=1; \
+	$(XCHECK) || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record || status=1; \
+	$(MAKE) ir || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIV_DIR) $(BUILD)/signoff_early $(BUILD)/signoff_ci

@@ -63,6 +63,17 @@ set_input_delay {*}$apb_clock -min 0 $apb_inputs
 set_output_delay {*}$apb_clock -max 2000 $apb_outputs
 set_output_delay {*}$apb_clock -min 0 $apb_outputs
 
+# Clock domain crossings
+# The chains never cross between clk and pclk, and in shift every flop takes its scan input, so no
+# functional path between the clocks is captured. Each direction keeps the bound of one shift period.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+# No functional path between the clocks is captured in shift, so no hold check applies across them.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+# Same bound from the APB side.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+# No functional path between the clocks is captured in shift, so no hold check applies across them.
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+
 # Asynchronous resets
 # rst_n only reaches the asynchronous clear of the core reset synchronizer, which stays off the chains.
 set_max_delay 888.9 -from [get_ports rst_n]

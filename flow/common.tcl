@@ -65,6 +65,21 @@ proc load_stage {name} {
     load_libraries
     read_db $out/$name.odb
     read_constraints
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        set_propagated_clock [all_clocks]
+        set_wire_rc -clock -layer M5
+    }
+}
+
+# Extracts the routed wires and times them at both corners. Extraction alone leaves timing on estimates,
+# so its parasitics come back through a SPEF, read once for each corner.
+proc time_extracted_wires {file} {
+    global platform_dir
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $file
+    foreach corner {slow fast} {
+        read_spef -corner $corner $file
+    }
 }
 
 proc save_stage {name} {

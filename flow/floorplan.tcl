@@ -101,7 +101,7 @@ set sram_width [expr {[[[lindex [dict get $roles ring] 0] getMaster] getWidth] /
 # Two rows of four, flush with the south and north core edges. Columns run MY, channel, R0, MY, channel, R0,
 # so every pin edge faces one of the two channels.
 set west_x [list $core_lx]
-foreach gap [list $west_channel 0.0 $west_channel] {
+foreach gap [list $west_channel $back_gap $west_channel] {
     lappend west_x [snap_up [expr {[lindex $west_x end] + $sram_width + $gap}] 0.054]
 }
 set west [concat [by_name [dict get $roles ring]] [dict get $roles delay5]]
@@ -121,10 +121,10 @@ for {set column 0} {$column < [llength $middle_columns]} {incr column} {
     foreach role [lindex $middle_columns $column] {
         foreach inst [by_name [dict get $roles $role]] {
             put_macro $inst $middle_x $y [lindex $orients $column]
-            set y [expr {$y + [height_of $inst]}]
+            set y [expr {$y + [height_of $inst] + $stack_gap}]
         }
     }
-    set step [expr {$column % 2 == 0 ? $sram_width + $middle_channel : $sram_width}]
+    set step [expr {$column % 2 == 0 ? $sram_width + $middle_channel : $sram_width + $back_gap}]
     set middle_x [snap_up [expr {$middle_x + $step}] 0.054]
 }
 set middle_end $middle_x
@@ -148,7 +148,7 @@ foreach column $middle_columns {
     set height 0.0
     foreach role $column {
         foreach inst [dict get $roles $role] {
-            set height [expr {$height + [height_of $inst]}]
+            set height [expr {$height + [height_of $inst] + $stack_gap}]
         }
     }
     set middle_top [expr {max($middle_top, $core_ly + $height)}]

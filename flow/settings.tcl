@@ -26,7 +26,11 @@ set macro_row_halo 2.16
 set west_channel 19.872
 set middle_channel 19.872
 set east_channel 19.872
-set middle_gap 0.0
+set middle_gap 0.432
+# Macros that stand back to back or stacked keep a gap, because their M4 pins and obstructions reach
+# their edges and break the M4 spacing rules where two touch.
+set back_gap 0.432
+set stack_gap 2.16
 set ring_pattern {*ring*}
 set stage_regex {stage_?\[?([1-7])}
 set middle_columns {{twiddle2 twiddle3} {twiddle4 delay4} {twiddle5 twiddle6} {twiddle7}}
@@ -76,3 +80,23 @@ set scan_chains {clk {0 1 2 3 4 5 6 7 8 9 10 11 12 13} pclk {14 15}}
 set scan_band 10.8
 set synchronizer_first {*_sync.stage*}
 set scan_buffer BUFx4_ASAP7_75t_R
+
+# Clock trees
+set cts_root_buffer BUFx24_ASAP7_75t_L
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set cts_sink_slew 50
+set cts_max_skew 40
+set cts_setup_margin 10.0
+set cts_hold_margin 10.0
+
+# Routing and repair
+set route_adjustment 0.25
+set route_setup_margin 5.0
+set route_hold_margin 5.0
+
+# Fill
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# Routed repair
+set eco_hold_margin 8.0
+set eco_setup_margin 0.0

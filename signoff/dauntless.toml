@@ -2,6 +2,8 @@
 
 include = "signoff/dauntless.limits.toml"
 design = "design.json"
+# Gate-level runs of about 200,000 cells take several times the default time-outs
+patience = 4
 
 [files]
 synth = "build/synth/dauntless.v"
