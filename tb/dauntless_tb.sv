@@ -788,6 +788,32 @@ module dauntless_tb;
     apb_pwrite = 1'b0;
   endtask
 
+  // Release presetn and offer a read in the same pclk cycle
+  task automatic read_after_preset(input logic [11:0] address, output logic [31:0] data, output bit slave_error,
+                                   output int edges);
+    presetn = 1'b1;
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = address;
+    @(posedge pclk);
+    #(APB_SKEW);
+    apb_penable = 1'b1;
+    edges = 1;
+    @(posedge pclk);
+    edges++;
+    while (!apb_pready && edges < APB_TIMEOUT) begin
+      @(posedge pclk);
+      edges++;
+    end
+    if (!apb_pready) report_error($sformatf("read of %03h after presetn never completed", address));
+    data = apb_prdata;
+    slave_error = apb_pslverr;
+    #(APB_SKEW);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+  endtask
+
   task automatic write_twiddle_word(input int pair, input logic [31:0] even_value, input logic [31:0] odd_value);
     apb_write(REG_TWIDDLE + 12'(4 * pair), even_value);
     apb_write(REG_TWIDDLE + 12'(4 * pair + 4), odd_value);
@@ -1123,27 +1149,10 @@ module dauntless_tb;
     presetn = 1'b0;
     wait_pclk(6);
     #1.0;
-    presetn = 1'b1;
-    apb_psel = 1'b1;
-    apb_penable = 1'b0;
-    apb_pwrite = 1'b0;
-    apb_paddr = REG_SENSOR_CTRL;
-    @(posedge pclk);
-    #(APB_SKEW);
-    apb_penable = 1'b1;
-    edges = 1;
-    @(posedge pclk);
-    edges++;
-    while (!apb_pready && edges < APB_TIMEOUT) begin
-      @(posedge pclk);
-      edges++;
-    end
+    read_after_preset(REG_SENSOR_CTRL, read_data, slave_error, edges);
     if (edges < 3) report_error("access in the first cycle after presetn completed without waiting");
-    if (apb_pslverr || apb_prdata !== 32'h0)
-      report_error($sformatf("first read after presetn returned %08h PSLVERR %0b", apb_prdata, apb_pslverr));
-    #(APB_SKEW);
-    apb_psel = 1'b0;
-    apb_penable = 1'b0;
+    if (slave_error || read_data !== 32'h0)
+      report_error($sformatf("first read after presetn returned %08h PSLVERR %0b", read_data, slave_error));
     wait_pclk(20);
     if (sensor_alarm) report_error("sensor_alarm high after presetn cleared the sensor controls");
     sensor_env_pkg::droop = 1'b0;
@@ -1161,6 +1170,34 @@ module dauntless_tb;
     void'(send(qpsk_case(case_index(int'(setup_words[SETUP_TWIDDLE_ZERO_CASE])))));
     wait_idle();
     check_counters("after the odd twiddle write");
+
+    // A length error that closes while presetn is low reaches the counter through the first snapshot only
+    $display("[%0t] presetn while a malformed transform enters, then STATUS in the first cycle after it", $realtime);
+    serial = send_bad(qpsk_case(31), 31, 500, LENGTH_ERROR);
+    while (!(source_serial == serial && source_beat > 100)) @(posedge clk);
+    @(posedge pclk);
+    #0.7;
+    presetn = 1'b0;
+    while (source_serial == serial) @(posedge clk);
+    wait_clk(100);
+    @(posedge pclk);
+    #1.0;
+    read_after_preset(REG_STATUS, read_data, slave_error, edges);
+    $display("  STATUS read %08h after %0d pclk edges", read_data, edges);
+    if (edges < 3) report_error("STATUS read in the first cycle after presetn completed without waiting");
+    if (slave_error || (read_data & ~STATUS_LOAD_OK) !== STATUS_IDLE)
+      report_error($sformatf("first STATUS read after presetn returned %08h PSLVERR %0b, expected IDLE alone from the first snapshot",
+                             read_data, slave_error));
+    check_counters("length error closed during presetn");
+    apb_check(REG_STATUS, 32'h0, STATUS_LEN_ERR, "LEN_ERR after a length error carried by the first snapshot");
+
+    // The next length error sets the sticky bit again
+    set_enable(1'b1);
+    void'(send_bad(low_case(9), 9, 30, LENGTH_ERROR));
+    void'(send(qpsk_case(9)));
+    wait_idle();
+    check_counters("length error after presetn");
+    apb_check(REG_STATUS, STATUS_LEN_ERR, STATUS_LEN_ERR, "LEN_ERR after a length error that followed presetn");
   endtask
 
   // Long back-pressure, then release
