@@ -10,6 +10,7 @@
     "rtl/dft_sram_256x64.sv",
     "rtl/dft_sram_128x64.sv",
     "rtl/dft_plan_fifo.sv",
+    "rtl/dft_step_lookup.sv",
     "rtl/dft_butterfly.sv",
     "rtl/dft_twiddle.sv",
     "rtl/dft_stage_flop.sv",

@@ -15,11 +15,17 @@ MARGIN = (0, 0, 0, 64, 64, 64, 96)
 P_MIN = (1, 1, 1, 24, 24, 24, 48)
 H_MIN = (0, 0, 0, 12, 12, 12, 36)
 
-# Plan FIFO depths, equal to STAGE_PLAN_DEPTH of rtl/dft_pkg.sv. Each is the
-# most frames inside or ahead of the stage (2, 4 and 13 for stages 1 to 3,
-# after a frame of 1,500 followed by frames of 12), plus one, rounded up to a
-# power of two and capped at F_MAX.
-PLAN_DEPTH = (4, 8, 16, 16, 16, 16, 16)
+# Plan FIFO depths, equal to STAGE_PLAN_DEPTH of rtl/dft_pkg.sv. A plan is
+# pushed at its frame's read start and waits until the first sample reaches the
+# stage. Read starts are at least N_MIN slots apart, and a first sample reaches
+# stages 1 to 3 at most PLAN_LEAD slots after its read start, so at most 1, 1
+# and 3 plans wait there. Each depth is that count plus one, rounded up to a
+# power of two. Up to F_MAX plans wait ahead of the later stages.
+PLAN_LEAD = (2, 8, 31)
+PLAN_DEPTH = (2, 2, 4, 16, 16, 16, 16)
+
+# Output window FIFO depths of stages 1 to 3, equal to STAGE_WINDOW_DEPTH
+WINDOW_DEPTH = (2, 3, 10)
 
 
 def transform_sizes():
@@ -43,6 +49,21 @@ def block_sizes(radices):
         blocks.append(product)
         product *= radix
     return blocks
+
+
+def step_exponents(q):
+    """Exponents of 2, 3 and 5 in Q packed as the plan carries them, {two, three, five}."""
+    counts = []
+    for factor in (2, 3, 5):
+        count = 0
+        while q % factor == 0:
+            q //= factor
+            count += 1
+        counts.append(count)
+    if q != 1:
+        raise ValueError("Q has a factor other than 2, 3 and 5")
+    two, three, five = counts
+    return (two << 5) | (three << 2) | five
 
 
 def stage_delays(radices):

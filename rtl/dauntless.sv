@@ -379,6 +379,42 @@ module dauntless
   logic [STAGES-1:0]      stage_sat_valid;
   logic [STAGES-1:0][ID_W-1:0] stage_sat_id;
 
+  // Phase steps and block sizes of the plans at the stage FIFO heads
+  // Stage 2 has a lookup of its own, because its first sample follows its
+  // plan by only a few cycles. Stages 3 to 7 take their first samples late
+  // enough to share one. Only the SRAM stages take the block size.
+  logic [STAGES:2][Q_EXP_W-1:0] head_q_exp;
+  logic [STAGES:2][2:0]         head_radix;
+  logic [STAGES:2]              head_take;
+  logic [STAGES:2][31:0]        head_inv_q;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [STAGES:2][11:0]        head_p;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  dft_step_lookup #(
+    .PORTS(1)
+  ) u_stage2_step (
+    .clk       (clk),
+    .rst_n     (rst_n_sync),
+    .head_q_exp(head_q_exp[2:2]),
+    .head_radix(head_radix[2:2]),
+    .head_take (head_take[2:2]),
+    .head_inv_q(head_inv_q[2:2]),
+    .head_p    (head_p[2:2])
+  );
+
+  dft_step_lookup #(
+    .PORTS(STAGES - 2)
+  ) u_shared_step (
+    .clk       (clk),
+    .rst_n     (rst_n_sync),
+    .head_q_exp(head_q_exp[STAGES:3]),
+    .head_radix(head_radix[STAGES:3]),
+    .head_take (head_take[STAGES:3]),
+    .head_inv_q(head_inv_q[STAGES:3]),
+    .head_p    (head_p[STAGES:3])
+  );
+
   // Stage 1 without twiddle
   dft_stage_flop #(
     .W          (W),
@@ -397,9 +433,15 @@ module dauntless
     .plan_radix(plan.stage[1].radix),
     .plan_p    (plan.stage[1].p),
     .plan_shift(plan.stage[1].shift),
-    .plan_inv_q(plan.stage[1].inv_q),
+    .plan_q_exp(plan.stage[1].q_exp),
     .plan_n    (plan.n),
     .plan_id   (plan.id),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .head_q_exp(),
+    .head_radix(),
+    .head_take (),
+    /* verilator lint_on PINCONNECTEMPTY */
+    .head_inv_q(32'd0),
     .in_valid  (stream_valid[0]),
     .in_first  (stream_first[0]),
     .in_re     (stream_re[0]),
@@ -433,9 +475,13 @@ module dauntless
     .plan_radix(plan.stage[2].radix),
     .plan_p    (plan.stage[2].p),
     .plan_shift(plan.stage[2].shift),
-    .plan_inv_q(plan.stage[2].inv_q),
+    .plan_q_exp(plan.stage[2].q_exp),
     .plan_n    (plan.n),
     .plan_id   (plan.id),
+    .head_q_exp(head_q_exp[2]),
+    .head_radix(head_radix[2]),
+    .head_take (head_take[2]),
+    .head_inv_q(head_inv_q[2]),
     .in_valid  (stream_valid[1]),
     .in_first  (stream_first[1]),
     .in_re     (stream_re[1]),
@@ -469,9 +515,13 @@ module dauntless
     .plan_radix(plan.stage[3].radix),
     .plan_p    (plan.stage[3].p),
     .plan_shift(plan.stage[3].shift),
-    .plan_inv_q(plan.stage[3].inv_q),
+    .plan_q_exp(plan.stage[3].q_exp),
     .plan_n    (plan.n),
     .plan_id   (plan.id),
+    .head_q_exp(head_q_exp[3]),
+    .head_radix(head_radix[3]),
+    .head_take (head_take[3]),
+    .head_inv_q(head_inv_q[3]),
     .in_valid  (stream_valid[2]),
     .in_first  (stream_first[2]),
     .in_re     (stream_re[2]),
@@ -502,11 +552,15 @@ module dauntless
     .test_hold (scan_mode),
     .plan_push (plan_push),
     .plan_radix(plan.stage[4].radix),
-    .plan_p    (plan.stage[4].p),
     .plan_shift(plan.stage[4].shift),
-    .plan_inv_q(plan.stage[4].inv_q),
+    .plan_q_exp(plan.stage[4].q_exp),
     .plan_n    (plan.n),
     .plan_id   (plan.id),
+    .head_q_exp(head_q_exp[4]),
+    .head_radix(head_radix[4]),
+    .head_take (head_take[4]),
+    .head_inv_q(head_inv_q[4]),
+    .head_p    (head_p[4]),
     .in_valid  (stream_valid[3]),
     .in_first  (stream_first[3]),
     .in_re     (stream_re[3]),
@@ -537,11 +591,15 @@ module dauntless
     .test_hold (scan_mode),
     .plan_push (plan_push),
     .plan_radix(plan.stage[5].radix),
-    .plan_p    (plan.stage[5].p),
     .plan_shift(plan.stage[5].shift),
-    .plan_inv_q(plan.stage[5].inv_q),
+    .plan_q_exp(plan.stage[5].q_exp),
     .plan_n    (plan.n),
     .plan_id   (plan.id),
+    .head_q_exp(head_q_exp[5]),
+    .head_radix(head_radix[5]),
+    .head_take (head_take[5]),
+    .head_inv_q(head_inv_q[5]),
+    .head_p    (head_p[5]),
     .in_valid  (stream_valid[4]),
     .in_first  (stream_first[4]),
     .in_re     (stream_re[4]),
@@ -572,11 +630,15 @@ module dauntless
     .test_hold (scan_mode),
     .plan_push (plan_push),
     .plan_radix(plan.stage[6].radix),
-    .plan_p    (plan.stage[6].p),
     .plan_shift(plan.stage[6].shift),
-    .plan_inv_q(plan.stage[6].inv_q),
+    .plan_q_exp(plan.stage[6].q_exp),
     .plan_n    (plan.n),
     .plan_id   (plan.id),
+    .head_q_exp(head_q_exp[6]),
+    .head_radix(head_radix[6]),
+    .head_take (head_take[6]),
+    .head_inv_q(head_inv_q[6]),
+    .head_p    (head_p[6]),
     .in_valid  (stream_valid[5]),
     .in_first  (stream_first[5]),
     .in_re     (stream_re[5]),
@@ -607,11 +669,15 @@ module dauntless
     .test_hold (scan_mode),
     .plan_push (plan_push),
     .plan_radix(plan.stage[7].radix),
-    .plan_p    (plan.stage[7].p),
     .plan_shift(plan.stage[7].shift),
-    .plan_inv_q(plan.stage[7].inv_q),
+    .plan_q_exp(plan.stage[7].q_exp),
     .plan_n    (plan.n),
     .plan_id   (plan.id),
+    .head_q_exp(head_q_exp[7]),
+    .head_radix(head_radix[7]),
+    .head_take (head_take[7]),
+    .head_inv_q(head_inv_q[7]),
+    .head_p    (head_p[7]),
     .in_valid  (stream_valid[6]),
     .in_first  (stream_first[6]),
     .in_re     (stream_re[6]),

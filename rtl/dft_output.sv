@@ -40,8 +40,17 @@ module dft_output #(
 );
 
   localparam int DEPTH = 16;
-  localparam int ENTRY_W = 49 + ID_W;
+  localparam int ENTRY_W = 33;
   localparam int DESC_W = 28 + ID_W;
+  localparam int LABEL_W = 16 + ID_W;
+
+  // Frame labels held at once
+  // A label is held from the capture of its frame's first sample until its
+  // last sample loads the port register. Held labels belong to frames with
+  // samples in the capture register or the storage, at most DEPTH + 1 of
+  // them, or to one frame whose remaining samples are still to come. A frame
+  // has at least N_MIN samples, so at most three labels are held.
+  localparam int FRAMES = 4;
 
   // Slots from stage 7 to the port register. A sample reaches the port in the
   // first cycle after its own slot.
@@ -118,29 +127,19 @@ module dft_output #(
   end
 
   // Track the current frame
-  logic [9:0]      frame_tag;
-  logic [5:0]      frame_exp;
   logic [ID_W-1:0] frame_id;
   logic [11:0]     beats_left;
   logic [11:0]     beats_now;
-  logic [9:0]      beat_tag;
-  logic [5:0]      beat_exp;
   logic [ID_W-1:0] beat_id;
 
   assign beats_now = in_first ? head_n : beats_left;
-  assign beat_tag = in_first ? head_tag : frame_tag;
-  assign beat_exp = in_first ? head_exp : frame_exp;
   assign beat_id = in_first ? head_id : frame_id;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      frame_tag <= '0;
-      frame_exp <= '0;
       frame_id <= '0;
       beats_left <= '0;
     end else if (capture) begin
-      frame_tag <= beat_tag;
-      frame_exp <= beat_exp;
       frame_id <= beat_id;
       beats_left <= beats_now - 12'd1;
     end
@@ -157,31 +156,41 @@ module dft_output #(
       capture_valid <= 1'b0;
       capture_entry <= '0;
       capture_clamped <= 1'b0;
+      capture_id <= '0;
     end else begin
       capture_valid <= capture;
       if (capture) begin
-        capture_entry <= {beat_id, beats_now == 12'd1, beat_tag, beat_exp, round_im, round_re};
+        capture_entry <= {beats_now == 12'd1, round_im, round_re};
         capture_clamped <= round_clamped;
+        capture_id <= beat_id;
       end
     end
   end
 
-  assign capture_id = capture_entry[ENTRY_W-1 -: ID_W];
+  // Frame labels
+  // The tag, exponent and id of a frame are stored once, as its first sample
+  // is captured, and read as each of its samples loads the port register.
+  logic [LABEL_W-1:0]        labels [FRAMES];
+  logic [$clog2(FRAMES)-1:0] label_write;
+  logic [$clog2(FRAMES)-1:0] label_read;
+  logic [$clog2(FRAMES):0]   label_count;
+  logic                      label_push;
+  logic                      label_pop;
 
   // Output register and handshake
   logic               out_valid;
   logic [ENTRY_W-1:0] out_entry;
+  logic [15:0]        out_user;
+  logic [ID_W-1:0]    out_id;
   logic               handshake;
   logic               load_out;
   logic               out_last;
-  logic [ID_W-1:0]    out_id;
 
   assign m_axis_tvalid = out_valid & rst_n;
   assign m_axis_tdata = out_entry[31:0];
-  assign m_axis_tuser = out_entry[47:32];
-  assign m_axis_tlast = out_entry[48];
-  assign out_last = out_entry[48];
-  assign out_id = out_entry[ENTRY_W-1 -: ID_W];
+  assign m_axis_tuser = out_user;
+  assign m_axis_tlast = out_entry[32];
+  assign out_last = out_entry[32];
 
   assign handshake = m_axis_tvalid & m_axis_tready;
   assign load_out = ~out_valid | handshake;
@@ -234,13 +243,51 @@ module dft_output #(
   end
 
   // Load the port register
+  // With nothing to load, the port register reloads the capture register,
+  // which then holds the sample already shown, so the label stays too.
+  logic [ENTRY_W-1:0] load_entry;
+
+  assign load_entry = stored ? storage[read_pointer] : capture_entry;
+  assign label_push = capture & in_first;
+  assign label_pop = load_out & (stored | capture_valid) & load_entry[32];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
       out_entry <= '0;
+      out_user <= '0;
+      out_id <= '0;
     end else if (load_out) begin
       out_valid <= stored | capture_valid;
-      out_entry <= stored ? storage[read_pointer] : capture_entry;
+      out_entry <= load_entry;
+      if (stored | capture_valid) begin
+        out_user <= labels[label_read][15:0];
+        out_id <= labels[label_read][LABEL_W-1 -: ID_W];
+      end
+    end
+  end
+
+  // Store one label per frame
+  always_ff @(posedge clk) begin
+    if (label_push) begin
+      labels[label_write] <= {head_id, head_tag, head_exp};
+    end
+  end
+
+  // Move the label pointers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      label_write <= '0;
+      label_read <= '0;
+      label_count <= '0;
+    end else begin
+      if (label_push) begin
+        label_write <= label_write + 1'b1;
+      end
+      if (label_pop) begin
+        label_read <= label_read + 1'b1;
+      end
+      label_count <= label_count + ($clog2(FRAMES) + 1)'(label_push) - ($clog2(FRAMES) + 1)'(label_pop);
     end
   end
 
@@ -323,5 +370,9 @@ module dft_output #(
     else $error("frame start without a descriptor");
   assert property (@(posedge clk) disable iff (!rst_n) !(desc_push && desc_full && !desc_pop))
     else $error("descriptor queue overflow");
+  assert property (@(posedge clk) disable iff (!rst_n) !(label_push && !label_pop && int'(label_count) == FRAMES))
+    else $error("frame label overflow");
+  assert property (@(posedge clk) disable iff (!rst_n) !(load_out && (stored || capture_valid) && label_count == '0))
+    else $error("sample without a frame label");
 
 endmodule

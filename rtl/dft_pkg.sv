@@ -9,7 +9,8 @@ package dft_pkg;
   localparam int RADIX_W = 3;
   localparam int P_W = 12;
   localparam int SHIFT_W = 2;
-  localparam int INV_Q_W = 32;
+  // Exponents of 2, 3 and 5 in Q = P r, packed as {two, three, five}
+  localparam int Q_EXP_W = 9;
   localparam int N_W = 12;
   localparam int N_MIN = 12;
   localparam int N_MAX = 3240;
@@ -31,11 +32,19 @@ package dft_pkg;
   localparam int STAGE_H_MIN [1:STAGES] = '{0, 0, 0, 12, 12, 12, 36};
 
   // Plan FIFO depth of each stage
-  // At most 2, 4 and 13 frames are inside or ahead of stages 1 to 3, with a
-  // frame of 1,500 followed by frames of 12 as the worst case, and up to
-  // F_MAX ahead of the later stages. Each depth is that count plus one,
-  // rounded up to a power of two and capped at F_MAX.
-  localparam int STAGE_PLAN_DEPTH [1:STAGES] = '{4, 8, 16, 16, 16, 16, 16};
+  // A plan waits from its read start until the frame's first sample reaches
+  // the stage. Read starts are at least N_MIN slots apart, and a first sample
+  // reaches stages 1 to 3 at most 2, 8 and 31 slots after its first read, so
+  // at most 1, 1 and 3 plans wait there. Up to F_MAX wait ahead of the later
+  // stages. Each depth is that count plus one, rounded up to a power of two.
+  localparam int STAGE_PLAN_DEPTH [1:STAGES] = '{2, 2, 4, 16, 16, 16, 16};
+
+  // Output window FIFO depth of each flop stage
+  // A frame waits from its arrival until its output starts, at most
+  // CAPACITY + 2 slots in stage 1 and CAPACITY + 3 in stages 2 and 3.
+  // Arrivals are at least N_MIN slots apart, so at most 1, 2 and 9 frames
+  // wait. Each depth is that count plus one.
+  localparam int STAGE_WINDOW_DEPTH [1:3] = '{2, 3, 10};
 
   // Unit latencies
   // The butterfly's is in clock cycles, the others are in slots.
@@ -49,7 +58,7 @@ package dft_pkg;
     logic [RADIX_W-1:0] radix;
     logic [P_W-1:0] p;
     logic [SHIFT_W-1:0] shift;
-    logic [INV_Q_W-1:0] inv_q;
+    logic [Q_EXP_W-1:0] q_exp;
   } stage_plan_t;
 
   // Plan of one frame

@@ -180,8 +180,8 @@ module dft_sequencer
 
   // Work out the plan of the next frame
   // One stage a step. Block sizes and twiddle exponents run forward from stage
-  // 1, read jumps backward from stage 7 and trail by one step, and the phase
-  // steps trail the exponents by three steps.
+  // 1, and read jumps backward from stage 7, trailing by one step. The plan
+  // turns ready after step 11, which fixes the earliest read start.
   logic [3:0]         plan_step;
   logic               plan_ready;
   logic [11:0]        plan_n;
@@ -191,7 +191,7 @@ module dft_sequencer
   logic [15:0]        plan_gain;
   logic [4:0]         plan_shift_sum;
   logic [11:0]        block [1:STAGES];
-  logic [31:0]        phase_step [1:STAGES];
+  logic [Q_EXP_W-1:0] step_exp [1:STAGES];
   logic signed [12:0] jump [1:STAGES];
   logic [11:0]        block_run;
   logic [11:0]        span_run;
@@ -206,10 +206,6 @@ module dft_sequencer
   logic [3:0]         exp_two_next;
   logic [2:0]         exp_three_next;
   logic [1:0]         exp_five_next;
-  logic [42:0]        inv_base;
-  logic [4:0]         inv_shift;
-  logic [33:0]        inv_shifted;
-  logic [33:0]        inv_rounding;
   logic [14:0]        jump_span;
   logic [14:0]        jump_span_held;
   logic [2:0]         jump_stage;
@@ -238,20 +234,6 @@ module dft_sequencer
     endcase
   end
 
-  // Pad the phase step constants to eight rows of three exponents
-  // Legal plans never reach the last row, which only keeps every index inside
-  // the table.
-  logic [42:0] inv_table [0:7][0:3];
-
-  always_comb begin
-    for (int three = 0; three < 8; three++) begin
-      for (int five = 0; five < 4; five++) begin
-        inv_table[three][five] = dft_plan_pkg::INV_Q_BASE[(three < 7) ? three : 6][five];
-      end
-    end
-  end
-
-  assign inv_shifted = 34'(inv_base >> inv_shift);
   assign jump_span = times_radix_plus_one(span_run, backward_radix);
 
   always_ff @(posedge clk) begin
@@ -291,6 +273,7 @@ module dft_sequencer
     end
     if (plan_step >= 4'd2 && plan_step <= 4'd8) begin
       block[forward_stage] <= block_run;
+      step_exp[forward_stage] <= {exp_two_next, exp_three_next, exp_five_next};
       block_run <= times_radix(block_run, forward_radix);
       exp_two <= exp_two_next;
       exp_three <= exp_three_next;
@@ -305,18 +288,6 @@ module dft_sequencer
       jump[jump_stage] <= 13'(jump_span_held - 15'(plan_n));
     end
 
-    // Round the 2^42 / (3^b 5^c) constant to 2^32 / Q
-    // The lookup, the shift and the rounding take a step each.
-    if (plan_step >= 4'd3) begin
-      inv_base <= inv_table[exp_three][exp_five];
-      inv_shift <= 5'(exp_two) + 5'd9;
-    end
-    if (plan_step >= 4'd4) begin
-      inv_rounding <= inv_shifted;
-    end
-    if (plan_step >= 4'd5) begin
-      phase_step[3'(plan_step - 4'd4)] <= 32'((inv_rounding + 34'd1) >> 1);
-    end
     if (plan_step == 4'd2) begin
       plan_shift_sum <= 5'(plan_shift[1:0]) + 5'(plan_shift[3:2]) + 5'(plan_shift[5:4])
                         + 5'(plan_shift[7:6]) + 5'(plan_shift[9:8]) + 5'(plan_shift[11:10])
@@ -384,7 +355,7 @@ module dft_sequencer
       plan.stage[stage].radix = plan_radix[3*stage-1 -: 3];
       plan.stage[stage].p = block[stage];
       plan.stage[stage].shift = plan_shift[2*stage-1 -: 2];
-      plan.stage[stage].inv_q = phase_step[stage];
+      plan.stage[stage].q_exp = step_exp[stage];
     end
     plan.n = plan_n;
     plan.id = desc_id;

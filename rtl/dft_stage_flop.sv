@@ -7,7 +7,9 @@ module dft_stage_flop #(
   parameter int MAX_RADIX = dft_pkg::STAGE_MAX_RADIX[STAGE],
   parameter bit HAS_TWIDDLE = (STAGE > 1),
   parameter int PLAN_DEPTH = dft_pkg::STAGE_PLAN_DEPTH[STAGE],
-  localparam int ID_W = dft_pkg::ID_W
+  parameter int WINDOW_DEPTH = dft_pkg::STAGE_WINDOW_DEPTH[STAGE],
+  localparam int ID_W = dft_pkg::ID_W,
+  localparam int Q_EXP_W = dft_pkg::Q_EXP_W
 ) (
   input  logic                clk,
   input  logic                rst_n,
@@ -26,10 +28,16 @@ module dft_stage_flop #(
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [1:0]          plan_shift,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [31:0]         plan_inv_q,
+  input  logic [Q_EXP_W-1:0]  plan_q_exp,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [11:0]         plan_n,
   input  logic [ID_W-1:0]     plan_id,
+  output logic [Q_EXP_W-1:0]  head_q_exp,
+  output logic [2:0]          head_radix,
+  output logic                head_take,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [31:0]         head_inv_q,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   input  logic                in_valid,
   input  logic                in_first,
@@ -139,19 +147,18 @@ module dft_stage_flop #(
   // Entries are pushed at read start and popped as the frame's first sample
   // reaches the stage input. The frame's own delay (r - 1) P is formed on
   // the way in.
-  localparam int PLAN_W = 3 + BLOCK_W + 2 + 12 + ID_W + TAP_W + (HAS_TWIDDLE ? 32 : 0);
+  localparam int PLAN_W = 3 + BLOCK_W + 2 + 12 + ID_W + TAP_W + (HAS_TWIDDLE ? Q_EXP_W : 0);
 
   logic [PLAN_W-1:0]  plan_push_data;
   logic [PLAN_W-1:0]  plan_head;
   /* verilator lint_off UNUSEDSIGNAL */
-  // The FIFO never fills, because PLAN_DEPTH covers every frame inside or
-  // ahead of the stage
+  // The FIFO never fills, because PLAN_DEPTH covers every frame ahead of the
+  // stage
   logic               plan_empty;
   logic               plan_full;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [TAP_W-1:0]   push_delay;
   logic               arrival;
-  logic [2:0]         head_radix;
   logic [BLOCK_W-1:0] head_block;
   logic [1:0]         head_shift;
   logic [11:0]        head_n;
@@ -163,7 +170,7 @@ module dft_stage_flop #(
 
   if (HAS_TWIDDLE) begin : plan_with_step
     assign plan_push_data = {plan_radix, plan_p[BLOCK_W-1:0], plan_shift, plan_n, plan_id, push_delay,
-                             plan_inv_q};
+                             plan_q_exp};
   end else begin : plan_without_step
     assign plan_push_data = {plan_radix, plan_p[BLOCK_W-1:0], plan_shift, plan_n, plan_id, push_delay};
   end
@@ -206,6 +213,9 @@ module dft_stage_flop #(
     logic [1:0]         wait_shift;
     logic [ID_W-1:0]    wait_id;
 
+    assign head_q_exp = plan_head[Q_EXP_W-1:0];
+    assign head_take = arrival;
+
     dft_twiddle #(
       .W(W),
       .REQUANT(1'b0)
@@ -221,7 +231,7 @@ module dft_stage_flop #(
       .in_im(in_im),
       .plan_radix(head_radix),
       .plan_p(12'(head_block)),
-      .plan_inv_q(plan_head[31:0]),
+      .plan_inv_q(head_inv_q),
       .tw_we(tw_we),
       .tw_addr(tw_addr),
       .tw_wdata(tw_wdata),
@@ -264,6 +274,8 @@ module dft_stage_flop #(
     assign entry_re = in_re;
     assign entry_im = in_im;
     assign entry_sat = 1'b0;
+    assign head_q_exp = '0;
+    assign head_take = 1'b0;
 
     // Copy the plan at the FIFO head
     // A radix-1 frame starts its butterfly in the first cycle of its first
@@ -589,7 +601,7 @@ module dft_stage_flop #(
 
   dft_plan_fifo #(
     .WIDTH(WINDOW_W),
-    .DEPTH(PLAN_DEPTH)
+    .DEPTH(WINDOW_DEPTH)
   ) window_fifo (
     .clk(clk),
     .rst_n(rst_n),

@@ -12,7 +12,8 @@ module dft_stage_sram #(
   parameter int H_MIN = dft_pkg::STAGE_H_MIN[STAGE],
   parameter int CAPACITY = WORD_SAMPLES * DEPTH,
   parameter int PLAN_DEPTH = dft_pkg::STAGE_PLAN_DEPTH[STAGE],
-  localparam int ID_W = dft_pkg::ID_W
+  localparam int ID_W = dft_pkg::ID_W,
+  localparam int Q_EXP_W = dft_pkg::Q_EXP_W
 ) (
   input  logic                clk,
   input  logic                rst_n,
@@ -26,11 +27,15 @@ module dft_stage_sram #(
 
   input  logic                plan_push,
   input  logic [2:0]          plan_radix,
-  input  logic [11:0]         plan_p,
   input  logic [1:0]          plan_shift,
-  input  logic [31:0]         plan_inv_q,
+  input  logic [Q_EXP_W-1:0]  plan_q_exp,
   input  logic [11:0]         plan_n,
   input  logic [ID_W-1:0]     plan_id,
+  output logic [Q_EXP_W-1:0]  head_q_exp,
+  output logic [2:0]          head_radix,
+  output logic                head_take,
+  input  logic [31:0]         head_inv_q,
+  input  logic [11:0]         head_p,
 
   input  logic                in_valid,
   input  logic                in_first,
@@ -183,20 +188,19 @@ module dft_stage_sram #(
   endfunction
 
   // Plan FIFO
-  localparam int PLAN_W = 3 + 12 + 2 + 32 + 12 + ID_W;
+  // The block size is looked up from the exponents and the radix at the head
+  localparam int PLAN_W = 3 + 2 + Q_EXP_W + 12 + ID_W;
 
-  logic [PLAN_W-1:0] plan_head;
-  logic              plan_empty;
-  logic              plan_full;
-  logic [2:0]        head_radix;
-  logic [11:0]       head_p;
-  logic [1:0]        head_shift;
-  logic [31:0]       head_inv_q;
-  logic [11:0]       head_n;
-  logic [ID_W-1:0]   head_id;
-  logic              take;
+  logic [PLAN_W-1:0]  plan_head;
+  logic               plan_empty;
+  logic               plan_full;
+  logic [1:0]         head_shift;
+  logic [11:0]        head_n;
+  logic [ID_W-1:0]    head_id;
+  logic               take;
 
   assign take = slot_end & in_valid & in_first;
+  assign head_take = take;
 
   dft_plan_fifo #(
     .WIDTH(PLAN_W),
@@ -205,14 +209,14 @@ module dft_stage_sram #(
     .clk      (clk),
     .rst_n    (rst_n),
     .push     (plan_push),
-    .push_data({plan_radix, plan_p, plan_shift, plan_inv_q, plan_n, plan_id}),
+    .push_data({plan_radix, plan_shift, plan_q_exp, plan_n, plan_id}),
     .pop      (take),
     .head     (plan_head),
     .empty    (plan_empty),
     .full     (plan_full)
   );
 
-  assign {head_radix, head_p, head_shift, head_inv_q, head_n, head_id} = plan_head;
+  assign {head_radix, head_shift, head_q_exp, head_n, head_id} = plan_head;
 
   // Slot time and ring position
   // The ring address of a slot is its slot count modulo the capacity, and the

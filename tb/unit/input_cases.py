@@ -55,7 +55,7 @@ def plan_words(entry):
     words = []
     blocks = plan_rules.block_sizes(entry["radices"])
     for radix, block in zip(entry["radices"], blocks):
-        words.append(block | (model.inv_q(block * radix) << 32))
+        words.append(block | (plan_rules.step_exponents(block * radix) << 32))
     return words
 
 

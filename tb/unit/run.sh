@@ -14,9 +14,9 @@ mkdir -p "$build"
 
 bench_flags=(--binary --timing -Wall -Wno-UNUSEDPARAM -Wno-BLKSEQ -Wno-PROCASSINIT -Wno-UNUSEDSIGNAL
              -Wno-SYNCASYNCNET -j 2)
-stage_sources=("$rtl/dft_pkg.sv" "$rtl/dft_plan_fifo.sv" "$rtl/dft_butterfly.sv" "$rtl/dft_twiddle.sv"
-               "$rtl/dft_sram_256x64.sv" "$rtl/dft_clock_gate.sv" "$models/fakeram_256x64.v"
-               "$models/ICGx2_ASAP7_75t_R.v" "$rtl/dft_stage_flop.sv")
+stage_sources=("$rtl/dft_pkg.sv" "$rtl/dft_plan_pkg.sv" "$rtl/dft_plan_fifo.sv" "$rtl/dft_step_lookup.sv"
+               "$rtl/dft_butterfly.sv" "$rtl/dft_twiddle.sv" "$rtl/dft_sram_256x64.sv" "$rtl/dft_clock_gate.sv"
+               "$models/fakeram_256x64.v" "$models/ICGx2_ASAP7_75t_R.v" "$rtl/dft_stage_flop.sv")
 
 # Build one bench into its own folder
 build_bench() {
@@ -56,6 +56,10 @@ lint() {
   local log="$build/lint.log"
   : > "$log"
   verilator --lint-only -Wall "$rtl/dft_plan_fifo.sv" --top-module dft_plan_fifo >> "$log" 2>&1
+  for ports in 1 5; do
+    verilator --lint-only -Wall -Wno-UNUSEDPARAM -GPORTS=$ports "$rtl/dft_pkg.sv" "$rtl/dft_plan_pkg.sv" \
+      "$rtl/dft_step_lookup.sv" --top-module dft_step_lookup >> "$log" 2>&1
+  done
   for radix in 3 4 5; do
     verilator --lint-only -Wall -Wno-UNUSEDPARAM -GMAX_RADIX=$radix "$rtl/dft_pkg.sv" "$rtl/dft_butterfly.sv" \
       --top-module dft_butterfly >> "$log" 2>&1

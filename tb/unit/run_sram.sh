@@ -13,7 +13,9 @@ python=${PYTHON:-python3}
 
 sources=(
   "$root/rtl/dft_pkg.sv"
+  "$root/rtl/dft_plan_pkg.sv"
   "$root/rtl/dft_plan_fifo.sv"
+  "$root/rtl/dft_step_lookup.sv"
   "$root/rtl/dft_pipe_ctrl.sv"
   "$root/rtl/dft_butterfly.sv"
   "$root/rtl/dft_sram_128x64.sv"

@@ -285,10 +285,10 @@ module sequencer_tb #(
           if (plan.stage[stage].radix != entry[32 + 3*(stage-1) +: 3]
               || plan.stage[stage].shift != entry[64 + 2*(stage-1) +: 2]
               || plan.stage[stage].p != expected[11:0]
-              || plan.stage[stage].inv_q != expected[63:32]) begin
-            fail($sformatf("frame %0d stage %0d plan radix %0d p %0d shift %0d step %0d", desc_frame, stage,
-                           plan.stage[stage].radix, plan.stage[stage].p, plan.stage[stage].shift,
-                           plan.stage[stage].inv_q));
+              || plan.stage[stage].q_exp != expected[32 +: dft_pkg::Q_EXP_W]) begin
+            fail($sformatf("frame %0d stage %0d plan radix %0d p %0d shift %0d step exponents %0h", desc_frame,
+                           stage, plan.stage[stage].radix, plan.stage[stage].p, plan.stage[stage].shift,
+                           plan.stage[stage].q_exp));
           end
         end
       end

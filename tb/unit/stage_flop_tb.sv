@@ -16,7 +16,7 @@ module stage_flop_tb;
     int     radix;
     int     block;
     int     shift;
-    longint inv_q;
+    longint q_exp;
     int     n;
     int     id;
     int     out_valid;
@@ -47,7 +47,7 @@ module stage_flop_tb;
   logic [2:0]          plan_radix;
   logic [11:0]         plan_p;
   logic [1:0]          plan_shift;
-  logic [31:0]         plan_inv_q;
+  logic [dft_pkg::Q_EXP_W-1:0] plan_q_exp;
   logic [11:0]         plan_n;
   logic [dft_pkg::ID_W-1:0] plan_id;
   logic                in_valid;
@@ -63,6 +63,10 @@ module stage_flop_tb;
   logic [63:0]         tw_wdata;
   logic                sat_valid;
   logic [dft_pkg::ID_W-1:0] sat_id;
+  logic [dft_pkg::Q_EXP_W-1:0] head_q_exp;
+  logic [2:0]          head_radix;
+  logic                head_take;
+  logic [31:0]         head_inv_q;
 
   dft_stage_flop #(
     .W(W),
@@ -78,9 +82,13 @@ module stage_flop_tb;
     .plan_radix(plan_radix),
     .plan_p(plan_p),
     .plan_shift(plan_shift),
-    .plan_inv_q(plan_inv_q),
+    .plan_q_exp(plan_q_exp),
     .plan_n(plan_n),
     .plan_id(plan_id),
+    .head_q_exp(head_q_exp),
+    .head_radix(head_radix),
+    .head_take(head_take),
+    .head_inv_q(head_inv_q),
     .in_valid(in_valid),
     .in_first(in_first),
     .in_re(in_re),
@@ -94,6 +102,19 @@ module stage_flop_tb;
     .tw_wdata(tw_wdata),
     .sat_valid(sat_valid),
     .sat_id(sat_id)
+  );
+
+  // Look up the phase step as the engine does for stage 2
+  dft_step_lookup step_lookup (
+    .clk(clk),
+    .rst_n(stage_rst_n),
+    .head_q_exp(head_q_exp),
+    .head_radix(head_radix),
+    .head_take(head_take),
+    .head_inv_q(head_inv_q),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .head_p()
+    /* verilator lint_on PINCONNECTEMPTY */
   );
 
   logic [63:0] table_words [256];
@@ -133,7 +154,7 @@ module stage_flop_tb;
     while (!$feof(file)) begin
       fields = $fscanf(file, "%d %d %d %d %d %d %d %d %d %d %d %d %d %d %d", entry.in_valid,
                        entry.in_first, entry.in_re, entry.in_im, entry.push, entry.radix,
-                       entry.block, entry.shift, entry.inv_q, entry.n, entry.id, entry.out_valid,
+                       entry.block, entry.shift, entry.q_exp, entry.n, entry.id, entry.out_valid,
                        entry.out_first, entry.out_re, entry.out_im);
       if (fields != 15) begin
         break;
@@ -284,7 +305,7 @@ module stage_flop_tb;
             plan_radix <= 3'(next.radix);
             plan_p <= 12'(next.block);
             plan_shift <= 2'(next.shift);
-            plan_inv_q <= 32'(next.inv_q);
+            plan_q_exp <= dft_pkg::Q_EXP_W'(next.q_exp);
             plan_n <= 12'(next.n);
             plan_id <= dft_pkg::ID_W'(next.id);
           end

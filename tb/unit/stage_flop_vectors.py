@@ -120,6 +120,8 @@ def main():
         args.latency = package_latency(stage)
     capacity = CAPACITY[stage]
     depth = plan_rules.PLAN_DEPTH[stage - 1]
+    window_depth = plan_rules.WINDOW_DEPTH[stage - 1]
+    lead = plan_rules.PLAN_LEAD[stage - 1]
 
     # Pick the frames: default plans, random plans, and runs behind the longest delay
     plans = stage_plans(stage)
@@ -144,19 +146,22 @@ def main():
             own_delay = (radix - 1) * block
             gap = rng.choice([0, 0, 0, 0, 0, 1, 2, 3, 9])
             arrival = cursor + gap
-            if index >= depth:
-                arrival = max(arrival, placed[index - depth]["end"] + 1)
+            if index >= window_depth:
+                arrival = max(arrival, placed[index - window_depth]["end"] + 1)
             start = max(arrival + own_delay + args.latency, previous_end + (2 if args.wrong else 1))
             if start > arrival + own_delay + args.latency:
                 totals["held"] += 1
             end = start + n - 1
 
-            # Push the plan ahead of the first sample, with at most the plan FIFO depth waiting
-            earliest = max(arrival - 40, cursor - 2 if index == 0 else 0)
+            # Push the plan ahead of the first sample, no earlier than the engine can
+            # The engine pushes a plan at its frame's read start, at most lead
+            # slots before the first sample arrives and at least N_MIN slots
+            # after the previous push.
+            earliest = max(arrival - lead, cursor - 2 if index == 0 else 0)
             if index >= depth:
                 earliest = max(earliest, placed[index - depth]["arrival"] + 1)
             if index > 0:
-                earliest = max(earliest, placed[index - 1]["push"] + 1)
+                earliest = max(earliest, placed[index - 1]["push"] + plan_rules.N_MIN)
             push = rng.randint(earliest, arrival - 1)
 
             values = samples(rng, n, args.width)
@@ -178,7 +183,7 @@ def main():
             totals["saturated"] += max(frame["saturated"], 0)
             frames.append(frame)
             if frame["push"] < limit:
-                pushes[frame["push"]] = (radix, block, shift, model.inv_q(radix * block) & 0xFFFFFFFF,
+                pushes[frame["push"]] = (radix, block, shift, plan_rules.step_exponents(radix * block),
                                          n, frame["id"])
             for t in range(n):
                 if frame["arrival"] + t < limit:

@@ -136,12 +136,16 @@ def schedule(stage, frames, rng):
     push_free = 0
     for number, (plan, gap) in enumerate(frames):
         arrival = input_free + gap
-        push = max(push_free, arrival - rng.randrange(1, 41))
+        # Push at least two slots ahead, as the engine always does
+        # The stage looks its block size up from the plan at its FIFO head.
+        # The engine pushes a plan at its frame's read start, at least the
+        # eight slots of stages 1 to 3 ahead of the first sample here.
+        push = max(push_free, arrival - rng.randrange(2, 41))
         if number >= stage.depth:
             # Keep at most the plan FIFO depth of frames between plan push and last output
             earliest = timeline[number - stage.depth]["out_end"] + 1
             push = max(push, earliest)
-            arrival = max(arrival, push + 1)
+            arrival = max(arrival, push + 2)
         own = (plan["radix"] - 1) * plan["p"]
         need = last_out - (arrival + stage.latency) + 1
         delay = max(own, need)
@@ -219,10 +223,10 @@ def main():
         samples = numpy_rng.integers(-amplitude, amplitude, size=(n, 2), dtype=np.int64)
         out_re, out_im, saturated = run_frame(stage, plan, samples)
         saturated_frames += saturated
-        inverse = model.inv_q(plan["radix"] * plan["p"])
+        exponents = plan_rules.step_exponents(plan["radix"] * plan["p"])
 
         row = stimulus[frame["push"]]
-        row[0:7] = [1, plan["radix"], plan["p"], plan["shift"], inverse, n, frame["id"]]
+        row[0:7] = [1, plan["radix"], plan["p"], plan["shift"], exponents, n, frame["id"]]
         for t in range(n):
             slot = frame["arrival"] + t
             stimulus[slot][7:11] = [1, int(t == 0), int(samples[t, 0]), int(samples[t, 1])]

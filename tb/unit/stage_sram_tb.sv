@@ -30,7 +30,7 @@ module stage_sram_tb #(
   logic [2:0]          plan_radix = '0;
   logic [11:0]         plan_p = '0;
   logic [1:0]          plan_shift = '0;
-  logic [31:0]         plan_inv_q = '0;
+  logic [dft_pkg::Q_EXP_W-1:0] plan_q_exp = '0;
   logic [11:0]         plan_n = '0;
   logic [dft_pkg::ID_W-1:0] plan_id = '0;
   logic                in_valid = 1'b0;
@@ -46,6 +46,11 @@ module stage_sram_tb #(
   logic [63:0]         tw_wdata = '0;
   logic                sat_valid;
   logic [dft_pkg::ID_W-1:0] sat_id;
+  logic [dft_pkg::Q_EXP_W-1:0] head_q_exp;
+  logic [2:0]          head_radix;
+  logic                head_take;
+  logic [31:0]         head_inv_q;
+  logic [11:0]         head_p;
 
   dft_stage_sram #(
     .W    (W),
@@ -60,11 +65,15 @@ module stage_sram_tb #(
     .test_hold (1'b0),
     .plan_push (plan_push),
     .plan_radix(plan_radix),
-    .plan_p    (plan_p),
     .plan_shift(plan_shift),
-    .plan_inv_q(plan_inv_q),
+    .plan_q_exp(plan_q_exp),
     .plan_n    (plan_n),
     .plan_id   (plan_id),
+    .head_q_exp(head_q_exp),
+    .head_radix(head_radix),
+    .head_take (head_take),
+    .head_inv_q(head_inv_q),
+    .head_p    (head_p),
     .in_valid  (in_valid),
     .in_first  (in_first),
     .in_re     (in_re),
@@ -80,13 +89,28 @@ module stage_sram_tb #(
     .sat_id    (sat_id)
   );
 
+  // Look up the phase step and block size with a lookup of the stage's own
+  // The engine's shared lookup is ready later, but the engine pushes a plan
+  // at least eight slots ahead of its first sample at any SRAM stage. The
+  // reference pushes plans at least two slots ahead, which an own lookup
+  // needs.
+  dft_step_lookup u_step_lookup (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .head_q_exp(head_q_exp),
+    .head_radix(head_radix),
+    .head_take (head_take),
+    .head_inv_q(head_inv_q),
+    .head_p    (head_p)
+  );
+
   // Vectors from the reference
   typedef struct {
     int push;
     int radix;
     int p;
     int shift;
-    longint inv_q;
+    longint q_exp;
     int n;
     int id;
     int valid;
@@ -135,7 +159,7 @@ module stage_sram_tb #(
     for (int slot = 0; slot < slots; slot++) begin
       stimulus_t row;
       count = $fscanf(handle, "%d %d %d %d %d %d %d %d %d %d %d", row.push, row.radix, row.p,
-                      row.shift, row.inv_q, row.n, row.id, row.valid, row.first, row.re, row.im);
+                      row.shift, row.q_exp, row.n, row.id, row.valid, row.first, row.re, row.im);
       stimulus[slot] = row;
     end
     $fclose(handle);
@@ -174,7 +198,7 @@ module stage_sram_tb #(
     plan_radix <= 3'(row.radix);
     plan_p <= 12'(row.p);
     plan_shift <= 2'(row.shift);
-    plan_inv_q <= 32'(row.inv_q);
+    plan_q_exp <= dft_pkg::Q_EXP_W'(row.q_exp);
     plan_n <= 12'(row.n);
     plan_id <= dft_pkg::ID_W'(row.id);
     in_valid <= (row.valid != 0);
@@ -227,6 +251,25 @@ module stage_sram_tb #(
     // Stall random slots
     if (running && phase) begin
       slot_request <= ($urandom_range(99) >= stall_percent);
+    end
+  end
+
+  // Check the looked-up block size against the reference plan
+  int pushed_blocks [$];
+
+  always @(posedge clk) begin
+    if (rst_n && plan_push) begin
+      pushed_blocks.push_back(int'(plan_p));
+    end
+    if (rst_n && head_take) begin
+      if (pushed_blocks.size() == 0 || int'(head_p) != pushed_blocks[0]) begin
+        errors++;
+        $display("block size %0d taken, expected %0d", head_p,
+                 (pushed_blocks.size() == 0) ? -1 : pushed_blocks[0]);
+      end
+      if (pushed_blocks.size() != 0) begin
+        void'(pushed_blocks.pop_front());
+      end
     end
   end
 
