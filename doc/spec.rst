@@ -177,6 +177,25 @@ a frame either not at all or by at least three words' worth of slots.
 
 .. include:: tables/stage_memory.rst
 
+Each stage keeps the plans of the frames that have not yet reached it in a plan
+FIFO. A plan enters at its frame's read start, and read starts are at least 12
+slots apart. A first sample reaches stages 1, 2 and 3 at most 2, 8 and 31 slots
+after its read start, so at most 1, 1 and 3 plans wait there, and their FIFOs
+hold 2, 2 and 4 plans. Stages 4 to 7 hold 16 plans, one for each frame in
+flight. In stages 1 to 3, a frame that has arrived but not yet started its
+output waits in a window FIFO of 2, 3 and 10 entries. A unit testbench must
+push plans within the same bounds, because a FIFO that fills is an error.
+
+A stored plan carries the exponents a, b and c of Q\ :sub:`s` in place of
+inv_Q, and inv_Q is looked up from the plan at the FIFO head. The SRAM stages
+also store no block size. They take P\ :sub:`s` = Q\ :sub:`s`/r\ :sub:`s`
+from the same lookup, one cycle before they need it. The lookup of stage 2 is
+its own and is ready two cycles after a plan reaches the head. Stages 3 to 7
+share one lookup that visits them in turn and is ready within seven cycles,
+which is well inside the time that a first sample takes through stages 1 and
+2. A unit testbench of an SRAM stage with a lookup of its own must push a plan
+at least two slots ahead of its first sample.
+
 Pacing and the input ring
 -------------------------
 
@@ -265,16 +284,18 @@ Floorplan
 ---------
 
 The outline is a 3:2 rectangle, long west to east, sized for 56% utilization of
-the routed block. The macros cover 21,934 µm²: twelve 256x128 (16.72 x 84 µm),
-six 256x64 (16.72 x 42 µm), two 128x64 (16.72 x 21.6 µm) and the 12 x 12 µm
-sensor. With about 9,500 µm² of routed cells the core is
-(21,934 + 9,500)/0.56 = 56,130 µm², or 290 x 193 µm. The first full synthesis
-gave about 29,000 µm² of cells before clock gating, and the netlist did not fit
-that outline (global placement needed 120.6% of the free rows). The outline is
-now 398.7 x 265.7 µm (core 394.4 x 261.4 µm), in which the first placement
-reached 51% utilization, leaving room for the clock tree, hold buffers and
-routing growth. The first full pass measures the routed cell area, and the
-outline is fixed from it at RTL freeze.
+the routed block, counted as the area of standard cells, taps and macros over the
+core. The macros cover 21,934 µm²: twelve 256x128 (16.72 x 84 µm), six 256x64
+(16.72 x 42 µm), two 128x64 (16.72 x 21.6 µm) and the 12 x 12 µm sensor.
+
+The outline comes from the first routed layout of the frozen RTL, which held
+52,452 µm² of cells, taps and macros after clock trees, hold repair and routing.
+At 56% that needs a core of 93,664 µm². With the core kept to whole rows
+(2.16 µm) and whole M4 track pairs (0.432 µm) and a margin of 2.16 µm on each
+side, the outline is 379.3 x 252.72 µm (core 374.98 x 248.4 µm, 93,144 µm²),
+which is 3:2 within 0.1%. The routed layout must stay within one point of 56%.
+Earlier outlines were sized from synthesized area and from the routed area
+before the last RTL changes; the run records in ``runs/`` keep them.
 
 ===============  ========================================================================
 Region           Contents
@@ -289,7 +310,10 @@ East, ~55 µm     Stage 6 and 7 macros in two rows of two facing one channel, ou
                  at the east port
 ===============  ========================================================================
 
-Macros keep orientation R0 or MY, so the pin edge faces logic. The sensor sits at
+Macros keep orientation R0 or MY, so the pin edge faces logic. Macros that stand
+back to back keep 0.432 µm between them, and stacked macros 2.16 µm, because
+their M4 pins and obstructions reach their edges and two that touch break the M4
+spacing rules. The sensor sits at
 least 20 µm from every SRAM and from the outline, with a 3 µm halo free of
 standard cells and a routing blockage on M1 to M4. Signals use M1 to M7, and M8
 and M9 carry power only. The grid runs from the M1 and M2 rails through M5 straps,
@@ -313,3 +337,16 @@ mixed-size workload that measures throughput and gives the activity for power,
 every size from an empty engine, the held-frame sequences, each reset alone in
 mid-traffic, long back-pressure, malformed transforms, the register and load
 rules, and the sensor.
+
+The scan shift simulation (``make scan``) flushes a pattern through each of the
+16 chains of the routed netlist, finds each chain's length and polarity, and
+checks that ``sensor_alarm``, the sensor's ``EN`` and ``START`` and every SRAM
+chip enable stay low while shifting. The SRAM write enables are not held in
+shift, because no write can take place while the chip enable is low.
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that introduced this section. The outline above
+was derived from it. A later RTL change needs a reason from a report, a review
+or a failing test, and its commit names that reason.

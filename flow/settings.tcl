@@ -14,10 +14,10 @@ set threads 4
 # Outline
 # The outline is a 3:2 rectangle. The core is kept to whole multiples of 2.16 um in height and 0.432 um in
 # width, which are common multiples of the rows, the sites and the M4 and M5 tracks, so that macros placed
-# flush with a core edge keep their pins on tracks. The size follows the first placement of the full RTL
-# (32,500 um2 of cells and 21,900 um2 of macros, with 10% growth to routing), not yet frozen.
-set die_width 399.0
-set die_height 266.0
+# flush with a core edge keep their pins on tracks. The core gives 56% utilization to the 52,452 um2 of
+# cells, taps and macros of the first routed layout of the frozen RTL.
+set die_width 379.296
+set die_height 252.72
 set core_margin 2.16
 set utilization_target 56.0
 

@@ -128,7 +128,6 @@ sources.VDD = [
     ["M9", 266.76, 24.0], ["M9", 266.76, 72.0], ["M9", 266.76, 120.0], ["M9", 266.76, 168.0], ["M9", 266.76, 216.0],
     ["M9", 309.96, 24.0], ["M9", 309.96, 72.0], ["M9", 309.96, 120.0], ["M9", 309.96, 168.0], ["M9", 309.96, 216.0],
     ["M9", 353.16, 24.0], ["M9", 353.16, 72.0], ["M9", 353.16, 120.0], ["M9", 353.16, 168.0], ["M9", 353.16, 216.0],
-    ["M9", 396.36, 24.0], ["M9", 396.36, 72.0], ["M9", 396.36, 120.0], ["M9", 396.36, 168.0], ["M9", 396.36, 216.0],
 ]
 sources.VSS = [
     ["M9", 39.96, 24.0], ["M9", 39.96, 72.0], ["M9", 39.96, 120.0], ["M9", 39.96, 168.0], ["M9", 39.96, 216.0],
@@ -139,5 +138,4 @@ sources.VSS = [
     ["M9", 255.96, 24.0], ["M9", 255.96, 72.0], ["M9", 255.96, 120.0], ["M9", 255.96, 168.0], ["M9", 255.96, 216.0],
     ["M9", 299.16, 24.0], ["M9", 299.16, 72.0], ["M9", 299.16, 120.0], ["M9", 299.16, 168.0], ["M9", 299.16, 216.0],
     ["M9", 342.36, 24.0], ["M9", 342.36, 72.0], ["M9", 342.36, 120.0], ["M9", 342.36, 168.0], ["M9", 342.36, 216.0],
-    ["M9", 385.56, 24.0], ["M9", 385.56, 72.0], ["M9", 385.56, 120.0], ["M9", 385.56, 168.0], ["M9", 385.56, 216.0],
 ]
