@@ -150,7 +150,7 @@ runs/placed.png: $(FLOW_DIR)/3_place.odb flow/picture.tcl
 	PICTURE_DEF=$(FLOW_DIR)/3_place.def PICTURE=$@ $(PICTURE) flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
 
 runs/routed.png: $(FLOW_DIR)/6_final.odb flow/picture.tcl
-	PICTURE_DEF=$(FLOW_DIR)/6_final.def PICTURE=$@ $(PICTURE) flow/picture.tcl > $(FLOW_DIR)/picture_routed.log 2>&1
+	PICTURE_WIDTH=800 PICTURE_DEF=$(FLOW_DIR)/6_final.def PICTURE=$@ $(PICTURE) flow/picture.tcl > $(FLOW_DIR)/picture_routed.log 2>&1
 
 # Placed netlist against the RTL
 equiv: $(EQUIV_DIR)/passed
@@ -168,11 +168,11 @@ check: $(FLOW_DIR)/3_place.odb
 	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/3_place.def --settings flow/settings.tcl
 
 # Landing checks
-# The function checks run beside the flow, because mutants alone take about a quarter of an hour
+# The function checks run beside the flow, because mutants and coverage take about a quarter of an hour each
 ci:
 	@mkdir -p $(BUILD)
 	@echo "ci: function checks in $(BUILD)/signoff_ci.log"
-	@$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff_ci -j $(SIGNOFF_JOBS) \
+	@$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci -j $(SIGNOFF_JOBS) \
 	    > $(BUILD)/signoff_ci.log 2>&1 & function_checks=$$!; \
 	flow_status=0; \
 	{ $(MAKE) place && $(MAKE) equiv && $(MAKE) early && $(MAKE) check && $(XCHECK); } || flow_status=$$?; \

@@ -70,8 +70,10 @@ Plan review
      - high
      - Middle macros in four two-high columns, the east holds only the four
        delay-line macros, and the outline is derived again.
-     - Floorplan stage, ``signoff run --early`` and the floorplan check.
-     - floorplan check in CI
+     - Floorplan stage, ``signoff run --early`` and the floorplan check on the
+       placed design; the routed check (``make check_final``) and sign-off's
+       macros and routing checks on the routed layout.
+     - passed
    * - 6
      - Truncating the phase to 12 bits gives 49.2 dB for 3,240 and 2,916, and
        the 45° point is missing from the 512 pairs.
@@ -96,8 +98,9 @@ Plan review
      - medium
      - The alarm register is ANDed with the raw ``presetn`` and the inverse of
        ``scan_mode``; ``scan_mode`` holds ``EN`` and ``START`` low.
-     - Bench run ``sensor``; the scan shift simulation.
-     - bench passed; scan shift simulation not written
+     - Bench run ``sensor``; the scan shift simulation of the routed netlist
+       (``make scan``).
+     - passed
    * - 9
      - Reset synchronizers with synchronous assertion let a port accept for two
        or three cycles after its reset pin falls.
@@ -111,8 +114,9 @@ Plan review
        SRAM inputs and growth in routing, which gives 58 to 61%.
      - medium
      - The outline is derived from the first full pass's routed cell area.
-     - First full pass.
-     - open
+     - First full pass: 52,452 µm² routed gives 379.3 x 252.72 µm, which
+       routed again at 56.4%; the routed check holds 56% within one point.
+     - passed
    * - 11
      - The kit's fakeram models OR a write into the old word, and
        fakeram7_128x64 ships no model.
@@ -258,6 +262,8 @@ again in the same way.
      - high
      - The outline grows to 398.7 x 265.7 µm (3:2), placing at 51%; macro
        regions, sensor position and supply feed points follow it. It is fixed
-       at RTL freeze from the routed cell area. The cell count stays open.
-     - Floorplan check in CI; size item in the open list.
-     - open
+       at RTL freeze from the routed cell area, and the plan and label storage
+       was reduced to meet the size bar.
+     - Floorplan check in CI; routed check; sign-off's size check (152,792
+       cells against 153,000).
+     - passed

@@ -347,6 +347,6 @@ shift, because no write can take place while the chip enable is low.
 RTL freeze
 ----------
 
-The RTL is frozen at the commit that introduced this section. The outline above
-was derived from it. A later RTL change needs a reason from a report, a review
+The RTL is frozen at commit cc744aa, and the outline above was derived from
+its routed layout. A later RTL change needs a reason from a report, a review
 or a failing test, and its commit names that reason.

@@ -15,5 +15,5 @@ read_def $::env(PICTURE_DEF)
 
 # Draw macros, pins and the placement density, without the supply grid
 # Single cells are too small to draw at this size, so their density stands for them.
-save_image -width 1200 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+save_image -width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1200}] -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     -display_option [list "Heat Maps/Placement Density" true] [file normalize $::env(PICTURE)]

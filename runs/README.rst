@@ -1,11 +1,12 @@
 Runs
 ====
 
-Each row is a run that decided something. Slack is at the slow corner (SS,
-0.63 V, 100 C) with 5% derates and the 27 ps uncertainty, from the flow's own
-timing with estimated wires and ideal clocks; hold, overflow and DRC need the
-clock tree and routing, which no run has reached yet. Area is the standard-cell
-area that the placement reports, macros included.
+Each row is a run that decided something. Setup slack (WNS, TNS) is at the slow
+corner (SS, 0.63 V, 100 C) and hold at the fast corner (FF, 0.77 V, 0 C), with
+5% derates and the 27 ps and 8 ps uncertainties, from the flow's own timing:
+estimated wires and ideal clocks through placement, propagated clocks from the
+clock tree on, and extracted wires read at each corner after detailed routing.
+Area is what the stage reports, standard cells, taps and macros, without fill.
 
 ==========  =======  ========================  =========  =========  ======  ========  =====  ==========  ===============================
 Date        Commit   Stage reached             WNS (ps)   TNS (ps)   Hold    Overflow  DRC    Area (µm²)  Record
@@ -14,7 +15,15 @@ Date        Commit   Stage reached             WNS (ps)   TNS (ps)   Hold    Ove
 2026-12-21  0f6ece5  global placement, repair  −76.1      −498       \-      \-        \-     52,997      2026-12-21-first-placement.rst
 2026-12-21  0f6ece5  placement, second repair  +32.4      0          \-      \-        \-     52,899      2026-12-21-first-placement.rst
 2026-12-21  bbbd048  placement, second repair  +35.2      0          \-      \-        \-     52,949      2026-12-21-first-placement.rst
+2026-12-21  be404ae  detailed route, repair    +24.0      0          +10.1   0         0      54,600      2026-12-21-first-route.rst
+2026-12-21  7fb34ca  detailed route, repair    +19.3      0          +10.8   0         0      54,611      2026-12-21-first-route.rst
+2026-12-21  ed83cd2  placement, repair         +22.3      0          \-      \-        \-     50,865      2026-12-21-first-route.rst
+2026-12-21  ed83cd2  clock trees, repair       +25.6      0          +10.0   \-        \-     51,843      2026-12-21-first-route.rst
+2026-12-21  ed83cd2  global route, repair      +21.1      0          +10.0   0 (3)     \-     52,189      2026-12-21-first-route.rst
+2026-12-21  ed83cd2  detailed route, repair    +26.1      0          +10.4   0         0      52,501      2026-12-21-first-route.rst
 ==========  =======  ========================  =========  =========  ======  ========  =====  ==========  ===============================
 
 (1) By synthesis's own path report with ideal clocks and fan-out wires. (2)
-Synthesized cell area, macros included.
+Synthesized cell area, macros included. (3) Three
+global routing edges exceed the router's adjusted capacity, none its real one. The 7fb34ca
+row used the outline of 387.1 x 257.0 µm before it was committed.
