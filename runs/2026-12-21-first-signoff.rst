@@ -4,13 +4,19 @@ First whole sign-off run
 The whole sign-off run (``make signoff``, five jobs) judged the routed layout of
 commit ed83cd2: the RTL of cc744aa in the derived 379.3 x 252.72 µm outline,
 41,571 scan flops in 16 chains, 52,501 µm² of cells, taps and macros. The run
-took RUN_MINUTES minutes; gate-level simulation (72 runs of the nine bench
+took 222 minutes; gate-level simulation (72 runs of the nine bench
 runs, on two netlists from four starts each) was most of it, at up to 12 minutes
 for one workload run on the routed netlist. Its figures are in
 ``runs/signoff.csv``. The project's own checks ran first in the same target.
 
 Results
 -------
+
+The verdict was ``SIGNOFF FAIL dauntless (not signed off): 24 passed; failed:
+rtl, ir, electrical, record; open: mutants``. The main figures::
+
+    synth_cells=1.531e+05 die_area_um2=95856 core_area_um2=93144 power_mw=151.15
+    period_ns=0.8889 setup_slack_ns=0.033596 hold_slack_ns=0.010097 timed_endpoints=1.7678e+05
 
 =============  =======  ==========================================================================
 Check          Result   Figure or note
@@ -38,6 +44,13 @@ slack          pass     42 of 42 items; worst setup +33.6 ps at SS, worst hold +
 corners        pass     11 of 11 items
 macros         pass     19 of 19 items
 ir             fail     4.81% on VDD and 7.55% on VSS against 3%
+sdc            pass     21 of 21 items
+constrained    pass     19 of 19 items
+exceptions     pass     3 of 3 items
+clocks         pass     16 of 16 items
+routing        pass     6 of 6 items
+goals          pass     3 of 3 items
+record         fail     17 figures written to ``runs/signoff.csv``; the open row for it is removed
 =============  =======  ==========================================================================
 
 Misses

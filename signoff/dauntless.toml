@@ -139,3 +139,8 @@ sources.VSS = [
     ["M9", 299.16, 24.0], ["M9", 299.16, 72.0], ["M9", 299.16, 120.0], ["M9", 299.16, 168.0], ["M9", 299.16, 216.0],
     ["M9", 342.36, 24.0], ["M9", 342.36, 72.0], ["M9", 342.36, 120.0], ["M9", 342.36, 168.0], ["M9", 342.36, 216.0],
 ]
+
+# Butterfly registers that the register compare cannot pair
+[[retimed]]
+registers = ["u_stage*.butterfly.*", "u_stage*.u_butterfly.*"]
+reason = "the register compare finds no RTL name for the netlist registers of the butterflies' arrays of pipeline structs (outer_rotated, inner_rotated), and leaves the registers fed from them unmatched; the equivalence check proves the placed netlist equal to the RTL, and sign-off's equiv proves the final netlist equal to the synthesized one"

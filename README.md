@@ -47,7 +47,8 @@ flushed on the routed netlist, clock trees for `clk` and `pclk`, routing on M2
 to M7 with no DRC marker, repair on extracted wires, fill and the GDS merge, in
 an outline derived from the routed area. The whole sign-off run on that
 layout passed size, bench, coverage, equivalence, crossings, grid, gate-level
-simulation, placement, DRC, LVS, power, parasitics, slack and corners.
+simulation, placement, macros, routing, DRC, LVS, power, parasitics, slack,
+corners, clocks and the constraint checks (24 checks passed).
 
 Open, each with its figure and cause in `signoff/pending` and the run record
 runs/2026-12-21-first-signoff.rst: the slew of the scan enable tree (0.51 ns
