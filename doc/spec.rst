@@ -321,9 +321,32 @@ which also reach the SRAMs' M4 supply pins, and M6 and M7 to an M8 and M9 mesh
 whose M9 straps are the block's supply pins. The sensor's M5 supply pins are
 strapped up to that mesh.
 
+=====  ==========  ========  ==================
+Layer  Direction   Width     Pitch of a supply
+=====  ==========  ========  ==================
+M1/M2  horizontal  0.018 µm  rails of every row
+M5     vertical    0.216 µm  5.4 µm
+M6     horizontal  0.288 µm  5.4 µm
+M7     vertical    0.544 µm  10.8 µm
+M8     horizontal  2.0 µm    10.8 µm
+M9     vertical    2.0 µm    10.8 µm
+=====  ==========  ========  ==================
+
+Over the SRAMs, 0.12 µm M5 straps every 4.32 µm take the M4 supply pins. M5 and
+M6 repeat every 5.4 µm so that no row runs more than 2.7 µm on its thin rails
+to a strap. The first grid, with M5 and M6 every 10.8 µm, the mesh every
+21.6 µm and one feed point a bump, dropped 4.8% on VDD and 7.6% on VSS in the
+first sign-off run.
+
 Static IR drop must stay within 3% on each rail and within 1.5% at the sensor's
 pins. The analysis adds 3 mW for each 256x128, 2 mW for each 256x64, 1.2 mW for
-each 128x64 and 0.4 mW for the sensor to the simulated cell power. Because the
+each 128x64 and 0.4 mW for the sensor to the simulated cell power. It feeds each
+supply at points on its M9 straps that stand for the chip's bumps: a 16 µm pad
+every 43.2 x 48 µm for each supply, VDD and VSS in a checkerboard, with VDD pads
+centred at (12.96 + 43.2·i, 12 + 48·j) µm and VSS pads at
+(39.96 + 43.2·i, 36 + 48·j) µm. Each pad feeds the straps of its supply under it
+at a point every 1.6 µm, which gives 900 points for VDD and 800 for VSS.
+``scripts/feed_points.py`` writes them into the sign-off configuration. Because the
 block's drop adds to the chip grid's, the 3% is the block's share and the chip
 must keep its own drop at the block's M9 pins within the chip budget.
 

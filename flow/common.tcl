@@ -60,6 +60,15 @@ proc read_constraints {} {
     }
 }
 
+# Repairs slew and load with the test inputs free. Case analysis holds scan_en and scan_mode at 0 in the
+# functional mode, which leaves their trees without slews, so the repair would pass them over.
+proc repair_design_with_test_inputs {} {
+    set test_inputs [get_ports {scan_en scan_mode}]
+    unset_case_analysis $test_inputs
+    repair_design -case_ports
+    set_case_analysis 0 $test_inputs
+}
+
 proc load_stage {name} {
     global out
     load_libraries

@@ -21,7 +21,7 @@ set_propagated_clock [all_clocks]
 
 # Repair setup, then hold at both corners
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design_with_test_inputs
 repair_timing -setup -setup_margin $cts_setup_margin
 repair_timing -hold -hold_margin $cts_hold_margin
 detailed_placement

@@ -19,8 +19,9 @@ foreach file {eco_before_wns eco_before_whs eco_before_ths} {
     close $channel
 }
 
-# Repair hold, then setup, and route the touched nets again
+# Repair slew and load, hold, then setup, and route the touched nets again
 global_route -start_incremental
+repair_design_with_test_inputs
 repair_timing -hold -hold_margin $eco_hold_margin
 repair_timing -setup -setup_margin $eco_setup_margin
 detailed_placement

@@ -31,7 +31,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # Strap the SRAMs' M4 supply pins on M5
 # The straps start a little inside the pin edge so that the pins keep their access from the channel.
 define_pdn_grid -name sram -macro -cells {fakeram.*} -voltage_domains CORE -halo 0.5
-add_pdn_stripe -grid sram -layer M5 -width $m5_width -pitch $sram_m5_pitch -offset $sram_m5_offset
+add_pdn_stripe -grid sram -layer M5 -width $sram_m5_width -pitch $sram_m5_pitch -offset $sram_m5_offset
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 

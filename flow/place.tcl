@@ -153,7 +153,7 @@ global_connect
 
 # Repair slew, load and setup
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design_with_test_inputs
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 

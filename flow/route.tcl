@@ -15,7 +15,7 @@ global_route -congestion_report_file $reports/congestion.rpt -critical_nets_perc
 
 # Repair on the routed wires
 estimate_parasitics -global_routing
-repair_design -case_ports
+repair_design_with_test_inputs
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $route_hold_margin
 

@@ -52,19 +52,23 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 
 # Power grid
+# M5 and M6 repeat every 5.4 um, so that no cell row runs more than 2.7 um on its thin rails to a strap, and
+# the M7 to M9 mesh every 10.8 um. A grid with M5 and M6 every 10.8 um and the mesh every 21.6 um missed the
+# 3% drop limit at 151 mW.
 set rail_width 0.018
-set m5_width 0.12
-set m5_pitch 10.8
+set m5_width 0.216
+set m5_pitch 5.4
 set m6_width 0.288
-set m6_pitch 10.8
+set m6_pitch 5.4
 set m7_width 0.544
-set m7_pitch 21.6
-set m8_width 1.6
-set m8_pitch 21.6
-set m9_width 1.6
-set m9_pitch 21.6
+set m7_pitch 10.8
+set m8_width 2.0
+set m8_pitch 10.8
+set m9_width 2.0
+set m9_pitch 10.8
 set strap_offset 1.08
 set mesh_offset 5.4
+set sram_m5_width 0.12
 set sram_m5_pitch 4.32
 set sram_m5_offset 2.16
 
