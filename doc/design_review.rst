@@ -154,8 +154,14 @@ Second review of the plan
      - high
      - Stages 6 and 7 take fixed radices for the large sizes so their delays
        grow with N. The small stages cannot all grow with N under the radix
-       limits, so the remaining excess is stated as L\ :sub:`mix`.
-     - Cycle model; bench held-frame runs.
+       limits, so the remaining excess is stated as L\ :sub:`mix`. Still
+       open: more than fourteen frames of 12 between two of 3,240 reach the
+       limit of sixteen frames in flight, fixed in the frozen RTL, and the
+       second 3,240 misses the bound by 5,812 cycles. It is stated as a
+       limitation.
+     - Cycle model timing cases (3,240, 3,072, 3,240 passes; 3,240, 20 x 12,
+       3,240 misses and passes at 22 frames in flight); bench runs
+       ``review_pairs`` and ``review_sweep``.
      - open
    * - 14
      - Clearing ENABLE in mid-frame blocks the rest of the frame, the engine
@@ -199,11 +205,16 @@ again in the same way.
        from the input limit's headroom: 1,944, 1,500, 1,944, 1,920 takes
        8,084 cycles against 8,046, and 144 then 120 idles the output 60 cycles.
      - high
-     - Either forward held samples from the pending words so that the minimum
-       hold can go, or state L\ :sub:`mix` with it (342 cycles) and raise the
-       headroom; the sequences join the timing cases.
-     - Cycle model timing cases; bench held-frame runs.
-     - open
+     - L\ :sub:`mix` includes the minimum holds of stages 4 to 7 and is 342
+       cycles, and the input headroom grows by the same 72 slots to 232
+       samples. With 160, 2,916, 1,500, then 2,916 and 2,880 three times held
+       ``s_axis_tready`` low for 27 cycles in the cycle model and 29 on the
+       RTL. The sequences join the timing cases.
+     - Cycle model timing cases (8,078 cycles for the 1,920 against 8,190) and
+       its search of repeated short holds; bench run ``review_pairs`` with
+       1,944, 1,500, 1,944, 1,920, with 144 then 120, and with 2,916, 1,500,
+       then 2,916 and 2,880 three times.
+     - passed
    * - 17
      - Sticky status bits set from a changed counter miss events once the
        counter saturates, are set by a counter reset, and read stale values
@@ -253,8 +264,9 @@ again in the same way.
      - low
      - None in this plan: the 8-cycle limit is applied to ``s_axis_tready``,
        and the output idle is recorded as a figure.
-     - Cycle model timing cases.
-     - open
+     - Cycle model tests of 3,000 then 2,916 (28 cycles) and of 144 then 120
+       (60 cycles, the largest in the timing cases).
+     - passed
    * - 23
      - The outline was sized for 9,500 µm² of routed cells, but the first
        synthesis gave about 29,000 µm² before clock gating; at 290 x 193 µm

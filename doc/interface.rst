@@ -61,7 +61,7 @@ is N = 3,240.
 The source may offer a beat in every cycle. ``s_axis_tready`` is a register. It
 is low in reset, while the engine is disabled between transforms, and while the
 samples held in the engine (accepted but not yet taken by the sink) reach
-2·N\ :sub:`max` + 160, where N\ :sub:`max` is the largest N accepted since the
+2·N\ :sub:`max` + 232, where N\ :sub:`max` is the largest N accepted since the
 engine last held no sample. Once the sink takes a beat that it had held back
 (``m_axis_tvalid`` high and ``m_axis_tready`` low in the cycle before), the
 limit is 2·N\ :sub:`max` instead, until the engine has drained to it, so a
@@ -106,8 +106,10 @@ offering a beat every two cycles and the sink always ready.
   size that starts from an empty engine, has a latency of at most 4N + 72 cycles.
 * Any other transform has a latency of at most 4·N\ :sub:`max` + 72 + L\ :sub:`mix`
   cycles, where N\ :sub:`max` is the largest N accepted since the engine last
-  held no sample and L\ :sub:`mix` is the mixed-size allowance of the
-  specification's latency section.
+  held no sample and L\ :sub:`mix` is the mixed-size allowance of 342 cycles
+  that the specification's latency section derives. More than fourteen
+  transforms of 12 between two of 3,240 reach the limit of sixteen transforms in
+  flight, and the second 3,240 then misses this bound.
 * After the sink has held ``m_axis_tready`` low, the second bound applies again
   once the engine has drained the samples it held when the sink resumed.
 

@@ -218,10 +218,23 @@ large frame then starts late and misses the mixed-size latency bound (see the
 timing cases below).
 
 The input accepts while the samples held in the engine stay below
-2·N\ :sub:`max` + 160. A run of equal transforms at the input rate holds about
-2·N samples (one frame arriving and one in the pipe), so the limit never stops a
-source that keeps to the rate, while after back-pressure it bounds the backlog
+2·N\ :sub:`max` + 232. A run of equal transforms at the input rate holds about
+2·N samples (one frame arriving and one in the pipe), so the limit does not stop
+a source that keeps to the rate, while after back-pressure it bounds the backlog
 and with it the latency of later transforms.
+
+The headroom of 232 samples is 160 plus the minimum holds of the SRAM stages
+(12, 12, 12 and 36 slots). A frame held by fewer slots than the minimum hold of
+an SRAM stage waits the whole minimum hold, and a source that keeps to the rate
+never gives that time back, so repeated short holds raise the held samples. With
+a headroom of 160, 2,916, 1,500 and then 2,916 and 2,880 three times held
+``s_axis_tready`` low for 27 cycles in the cycle model and for 29 cycles in a
+simulation of the RTL, against the 8 that the interface allows. That sequence
+needs 170 samples, and 182 once the last pair repeats twelve times. The cycle
+model's search (``python3 -m model.cycle_model --search``) runs every sequence
+A, B, then A and C six times, with A of 600 or more, C one of the three sizes
+below A and B any size. It finds stalls of 27 cycles at a headroom of 160 and
+none at 232. The search covers this pattern only and is not a proof.
 
 Timing, throughput and latency
 ------------------------------
@@ -244,8 +257,15 @@ delay grows with N, that wait is at most the delays of the largest of them, and
 the latency is at most 4·N\ :sub:`max` + 72. The plan rules cannot keep every
 stage's delay growing with N, because the sizes with 5\ :sup:`3` need three
 radix-5 stages among the flip-flop stages while the powers of two load the SRAM
-stages. The mixed-size allowance L\ :sub:`mix` is the largest excess over all
-sequences, measured by the cycle model.
+stages. The mixed-size allowance L\ :sub:`mix` covers that excess and the
+minimum hold. The running maximum of each stage's delay, taken over the sizes up
+to N\ :sub:`max`, exceeds the delays of N\ :sub:`max` by at most 99 slots. A held
+frame can also wait the whole minimum hold of each SRAM stage (12, 12, 12 and 36
+slots in stages 4 to 7) where one slot would do. L\ :sub:`mix` is therefore
+2·(99 + 72) = 342 cycles. Short holds that repeat add up until the input limit
+stops the source, so the sum is not a proof. The cycle model checks
+L\ :sub:`mix` against every timing case, and the largest excess that it finds
+within the frame limit is 298 cycles.
 
 .. include:: tables/timing_cases.rst
 
@@ -373,3 +393,9 @@ RTL freeze
 The RTL is frozen at commit cc744aa, and the outline above was derived from
 its routed layout. A later RTL change needs a reason from a report, a review
 or a failing test, and its commit names that reason.
+
+One change followed the freeze. The input limit's headroom rose from 160 to 232
+samples, because the cycle model and a simulation of the RTL held
+``s_axis_tready`` low for 27 and 29 cycles on a sequence of repeated short holds
+(design review row 16). It changes one constant and adds 33 cells in
+synthesis, and the outline stays as derived.

@@ -17,7 +17,7 @@ DESCRIPTOR_CYCLES = latency.DESCRIPTOR_CYCLES
 PORT_CYCLES = latency.PORT_CYCLES
 
 RING_SLOTS = 7168
-INPUT_LIMIT_EXTRA = 160
+INPUT_LIMIT_EXTRA = 160 + sum(plan_rules.H_MIN)
 LATENCY_EXTRA = 72
 TREADY_LIMIT = 8
 FIFO_DEPTH = 16
@@ -358,15 +358,26 @@ def summarise(engine, sink, l_mix):
     )
 
 
-def mixed_allowance(table):
-    """L_mix in cycles: the largest excess of the running maximum stage delays."""
+def delay_excess(table):
+    """Slots by which the running maximum stage delays exceed the delays of the largest size so far."""
     running = [0] * plan_rules.STAGES
     worst = 0
     for entry in sorted(table, key=lambda item: item["n"]):
         delays = plan_rules.stage_delays(entry["radices"])
         running = [max(old, new) for old, new in zip(running, delays)]
         worst = max(worst, sum(running) - sum(delays))
-    return 2 * worst
+    return worst
+
+
+def minimum_hold():
+    """Slots that the minimum holds of the SRAM stages can add to one frame."""
+    return sum(plan_rules.H_MIN[stage] for stage in range(plan_rules.STAGES) if plan_rules.IS_SRAM[stage])
+
+
+def mixed_allowance(table):
+    """L_mix in cycles: the delay excess plus the minimum hold of every SRAM stage."""
+    # A held frame waits at least H_MIN slots in an SRAM stage, even where one slot would do
+    return 2 * (delay_excess(table) + minimum_hold())
 
 
 def standard_cases(table, seed=5):
@@ -398,6 +409,13 @@ def standard_cases(table, seed=5):
     cases.append(("3,240, then 20 frames of 12, then 3,240", [[largest] + [smallest] * 20 + [largest]], {}))
     cases.append(("3,240, 3,072, 3,240", [[largest, index_of[3072], largest]], {}))
     cases.append(("3,000, 2,916, 3,000", [[index_of[3000], index_of[2916], index_of[3000]]], {}))
+    cases.append(("1,944, 1,500, 1,944, 1,920",
+                  [[index_of[1944], index_of[1500], index_of[1944], index_of[1920]]], {}))
+    cases.append(("144 then 120", [[index_of[144], index_of[120]]], {}))
+
+    # Repeat short holds, which add up until the input limit stops the source
+    cases.append(("2,916, 1,500, then 2,916 and 2,880 three times",
+                  [[index_of[2916], index_of[1500]] + [index_of[2916], index_of[2880]] * 3], {}))
     cases.append(("3,240, gap of 120 slots, 3,072",
                   [[largest, index_of[3072]]], dict(gaps=[0, 240])))
 
@@ -498,6 +516,37 @@ def frames_in_flight_needed(table, size_indices, start, limit=64):
     return None
 
 
+def input_headroom_needed(table, size_indices, start, limit=1000):
+    """Smallest input limit headroom at which a sequence keeps tready within its limit, or None."""
+    l_mix = mixed_allowance(table)
+    for extra in range(start, limit + 1):
+        engine, sink = simulate(size_indices, table, limit_extra=extra)
+        summary = summarise(engine, sink, l_mix)
+        if "tready" not in summary["failures"]:
+            return extra
+    return None
+
+
+def short_hold_search(table, limit_extra=INPUT_LIMIT_EXTRA, repeats=6, smallest=600):
+    """Longest tready stall over the sequences A, B, then A and C repeated, with C just below A.
+
+    A runs over the sizes from smallest up, C over the three sizes below A and B over every size, which
+    repeats a short hold at the SRAM stages after every pair.
+    """
+    worst = (0, None)
+    sizes = [entry["n"] for entry in table]
+    for large in range(len(table)):
+        if sizes[large] < smallest:
+            continue
+        for near in range(max(0, large - 3), large):
+            for other in range(len(table)):
+                sequence = [large, other] + [large, near] * repeats
+                engine, _ = simulate(sequence, table, limit_extra=limit_extra)
+                if engine.max_tready_low_run > worst[0]:
+                    worst = (engine.max_tready_low_run, [sizes[index] for index in sequence[:4]])
+    return worst
+
+
 def print_summary(l_mix, results, f_max, limit_extra):
     figures = worst_figures(results)
     placeholders = [unit.name.split(",")[0].lower() for unit in latency.UNITS if unit.placeholder]
@@ -539,7 +588,13 @@ def main():
     parser.add_argument("--f-max", type=int, default=plan_rules.F_MAX)
     parser.add_argument("--limit-extra", type=int, default=INPUT_LIMIT_EXTRA)
     parser.add_argument("--summary", action="store_true", help="print only the worst figures")
+    parser.add_argument("--search", action="store_true", help="search repeated short holds for input stalls")
     arguments = parser.parse_args()
+    if arguments.search:
+        stall, sequence = short_hold_search(dauntless_model.default_table(), arguments.limit_extra)
+        start = "none" if sequence is None else ", ".join(f"{size:,}" for size in sequence)
+        print(f"headroom {arguments.limit_extra}: longest tready stall {stall} cycles (sequence starting {start})")
+        return
     allowance, results = run_cases(dauntless_model.default_table(), arguments.f_max,
                                    arguments.limit_extra, progress=not arguments.summary)
     if arguments.summary:

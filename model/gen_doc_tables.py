@@ -160,6 +160,15 @@ def failure_text(table, results):
                     "behind a larger one stay in flight, the reads stop at the limit, and the next "
                     "large frame is read only after the frames ahead have left the output.")
 
+        # Try larger input limits on a stall at the input
+        if "tready" in summary["failures"] and len(cases[name]) == 1 and not summary["sink_stalled"]:
+            needed = cycle_model.input_headroom_needed(table, cases[name][0], cycle_model.INPUT_LIMIT_EXTRA + 1)
+            if needed is not None:
+                sentences.append(
+                    f"It passes with an input limit of 2Nmax + {needed}, so the headroom is the cause. "
+                    "Each short hold delays the output for good while the source keeps to the rate, "
+                    "and the held samples grow until the limit stops the source.")
+
     # Show how the run of small frames between two large ones behaves
     largest = index_of[max(index_of)]
     smallest = index_of[min(index_of)]
@@ -207,14 +216,19 @@ def timing_cases(table):
 
     worst_excess = max(summary["worst_excess"] for _, summary in results
                        if summary["worst_excess"] is not None)
+    kept_excess = max(summary["worst_excess"] for _, summary in results
+                      if summary["worst_excess"] is not None and "4Nmax+72+Lmix" not in summary["failures"])
     parameters = [
         ["Frames in flight (F_MAX)", plan_rules.F_MAX],
         ["Input limit", f"2Nmax + {cycle_model.INPUT_LIMIT_EXTRA} samples"],
         ["Ring", f"{cycle_model.RING_SLOTS} slots"],
         ["Output FIFO", f"{cycle_model.FIFO_DEPTH} entries"],
         ["Fixed latency, empty engine", f"{latency.total_cycles()} cycles (latency budget table)"],
-        ["Lmix from the stage delays", f"{l_mix} cycles"],
+        ["Running maximum delays above those of Nmax", f"{2 * cycle_model.delay_excess(table)} cycles"],
+        ["Minimum holds of stages 4 to 7", f"{2 * cycle_model.minimum_hold()} cycles"],
+        ["Lmix, the sum of the two", f"{l_mix} cycles"],
         ["Largest latency measured above 4Nmax + 72", f"{worst_excess} cycles"],
+        ["The same, in the cases that keep the Lmix bound", f"{kept_excess} cycles"],
     ]
     text = ("The cases run on the slot timing model with the parameters below. Stalls, "
             "margins, gaps and idle times are in cycles. A gap counts the cycles beyond the two "

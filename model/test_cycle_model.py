@@ -87,12 +87,67 @@ def test_mixed_excess_shows_as_output_idle():
     assert summary["failures"] == []
 
 
+def test_output_idle_after_short_hold():
+    # 120 behind 144 takes the minimum hold in stages 6 and 7
+    _, summary = run([144, 120])
+    print(f"  output idle between transforms {summary['between_gap']} cycles")
+    assert summary["between_gap"] == 60
+    assert summary["failures"] == []
+
+
+def test_mixed_allowance_includes_minimum_hold():
+    hold = cycle_model.minimum_hold()
+    excess = cycle_model.delay_excess(TABLE)
+    print(f"  delay excess {excess} slots, minimum hold {hold} slots, L_mix {L_MIX} cycles")
+    assert hold == sum(plan_rules.H_MIN[3:])
+    assert L_MIX == 2 * (excess + hold)
+
+    # The review sequence needs the hold term
+    engine, summary = run([1944, 1500, 1944, 1920])
+    last = engine.frames[-1]
+    latency = last.first_valid - last.first_accept
+    print(f"  1,920 after 1,944, 1,500, 1,944: latency {latency} cycles, bound {4 * 1944 + 72 + L_MIX}")
+    assert summary["worst_excess"] > 2 * excess
+    assert summary["failures"] == []
+
+
+def test_allowance_bounds_timing_cases():
+    _, results = cycle_model.run_cases(TABLE)
+    for name, summary in results:
+        if "4Nmax+72+Lmix" in summary["failures"]:
+            # Only the burst that reaches the frame limit may miss
+            assert summary["in_flight"] == plan_rules.F_MAX, name
+        else:
+            assert summary["worst_excess"] <= L_MIX, name
+    missed = [name for name, summary in results if "4Nmax+72+Lmix" in summary["failures"]]
+    print(f"  cases over L_mix: {missed}")
+    assert missed == ["3,240, then 20 frames of 12, then 3,240"]
+
+
+def test_repeated_short_holds_stay_within_input_limit():
+    # Each short hold delays the output for good while the source keeps to the rate
+    for repeats in (3, 12):
+        sizes = [2916, 1500] + [2916, 2880] * repeats
+        _, summary = run(sizes)
+        print(f"  {repeats} repeats: tready low {summary['tready_low']} cycles, held over 2*N_max "
+              f"{summary['held_over']}, latency above 4*N_max + 72 {summary['worst_excess']} cycles")
+        assert summary["failures"] == []
+        assert summary["worst_excess"] <= L_MIX
+        needed = cycle_model.input_headroom_needed(TABLE, [INDEX[n] for n in sizes], 150)
+        print(f"  passes from a headroom of {needed} samples")
+        assert 160 < needed <= cycle_model.INPUT_LIMIT_EXTRA
+
+    # The headroom without the minimum holds stops the source
+    _, summary = run([2916, 1500] + [2916, 2880] * 3, limit_extra=160)
+    assert summary["failures"] == ["tready"]
+
+
 def test_defaults():
     assert plan_rules.F_MAX == 16
-    assert cycle_model.INPUT_LIMIT_EXTRA == 160
+    assert cycle_model.INPUT_LIMIT_EXTRA == 232
     engine, _ = run([12])
     assert engine.f_max == 16
-    assert engine.limit_extra == 160
+    assert engine.limit_extra == 232
 
 
 def test_input_stall_is_measured():

@@ -103,7 +103,8 @@ def test_mixed_allowance():
     delays = np.array([plan_rules.stage_delays(entry["radices"]) for entry in table])
     worst, _ = plans.table_excess(delays)
     print(f"  worst mixed-size excess {worst} slots")
-    assert cycle_model.mixed_allowance(table) == 2 * worst
+    assert cycle_model.delay_excess(table) == worst
+    assert cycle_model.mixed_allowance(table) == 2 * (worst + cycle_model.minimum_hold())
     assert worst == 99
 
 

@@ -16,7 +16,9 @@ package dft_pkg;
   localparam int N_MAX = 3240;
 
   // Held samples accepted beyond 2 N_max
-  localparam int INPUT_LIMIT_EXTRA = 160;
+  // The 72 slots of the SRAM stages' minimum holds come on top of 160, because repeated short holds add
+  // that many samples to a source that keeps to the rate.
+  localparam int INPUT_LIMIT_EXTRA = 232;
 
   // Mantissa width range
   localparam int MANTISSA_W_DEFAULT = 14;

@@ -6,9 +6,9 @@ module dauntless_tb;
 
   // Interface limits
   localparam int LATENCY_BASE = 72;
-  localparam int L_MIX = 198;
+  localparam int L_MIX = 342;
   localparam int STALL_LIMIT = 8;
-  localparam int HOLD_MARGIN = 160;
+  localparam int HOLD_MARGIN = 232;
   localparam int RELEASE_LIMIT = 8;
   localparam int SNAPSHOT_AGE = 16;
   localparam logic [31:0] ID_VALUE = 32'h4446_5401;
@@ -930,6 +930,27 @@ module dauntless_tb;
     $display("[%0t] 3,240 then twenty of 1,080", $realtime);
     void'(send(qpsk_case(52)));
     for (int count = 0; count < 20; count++) void'(send(count % 2 == 0 ? qpsk_case(31) : low_case(31)));
+    wait_idle();
+
+    $display("[%0t] 1,944, 1,500, 1,944, 1,920", $realtime);
+    void'(send(qpsk_case(42)));
+    void'(send(qpsk_case(36)));
+    void'(send(low_case(42)));
+    void'(send(qpsk_case(41)));
+    wait_idle();
+
+    $display("[%0t] 144 then 120", $realtime);
+    void'(send(qpsk_case(9)));
+    void'(send(qpsk_case(8)));
+    wait_idle();
+
+    $display("[%0t] 2,916, 1,500, then 2,916 and 2,880 three times", $realtime);
+    void'(send(qpsk_case(49)));
+    void'(send(low_case(36)));
+    for (int count = 0; count < 3; count++) begin
+      void'(send(count % 2 == 0 ? qpsk_case(49) : low_case(49)));
+      void'(send(count % 2 == 0 ? low_case(48) : qpsk_case(48)));
+    end
     wait_idle();
     $display("  longest input stall %0d cycles", stall_max);
     check_counters("review pairs");

@@ -191,7 +191,7 @@ def input_cases(args):
         writer.good_frame(rng, 3, fixed_gap(1))
     writer.stimulus.append(record(OP_DRAIN, 0))
 
-    # Held samples reach 2 N_max + 160 with the sink held, which the bench
+    # Held samples reach 2 N_max + 232 with the sink held, which the bench
     # checks and then releases
     writer.stimulus.append(mode(hold=1, delay=40))
     for frame in range(4):
