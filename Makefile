@@ -32,7 +32,7 @@ LEFS := $(foreach vt,R L SL,$(KIT_LEFS)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 FLOW_INPUTS := flow/settings.tcl flow/common.tcl constraints/func.sdc views/thermal_droop_sensor.lef \
     views/thermal_droop_sensor_ss.lib views/thermal_droop_sensor_ff.lib
 
-.PHONY: all synth floorplan pdn place cts grt route eco final gds check_final scan ir picture equiv early check ci signoff clean FORCE
+.PHONY: all synth floorplan pdn place cts grt route eco final gds views check_final scan ir picture equiv early check ci signoff clean FORCE
 
 all: place
 
@@ -142,6 +142,15 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb flow/gds.py
 	    $(foreach gds,$(wildcard $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_*_220121a.gds),--gds $(gds)) \
 	    --allow-empty 'fakeram.*|thermal_droop_sensor' --out $@ > $(FLOW_DIR)/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/gds.log; exit 1; }
 	@tail -1 $(FLOW_DIR)/gds.log
+
+# Hand-off views: the abstract and a timing model a corner, each corner in a session of its own
+views: $(BUILD)/views/dauntless_slow.lib $(BUILD)/views/dauntless_fast.lib
+
+$(BUILD)/views/dauntless_%.lib: $(FLOW_DIR)/6_final.odb flow/views.tcl constraints/func.sdc
+	@mkdir -p $(BUILD)/views
+	@FLOW_OUT=$(FLOW_DIR) VIEWS_OUT=$(BUILD)/views VIEW_CORNER=$* $(LAYOUT) flow/views.tcl > $(BUILD)/views/$*.log 2>&1 \
+	    || { tail -20 $(BUILD)/views/$*.log; exit 1; }
+	@grep -h "^views:" $(BUILD)/views/$*.log
 
 # Layout picture
 picture: runs/placed.png runs/routed.png
