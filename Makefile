@@ -32,7 +32,7 @@ LEFS := $(foreach vt,R L SL,$(KIT_LEFS)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 FLOW_INPUTS := flow/settings.tcl flow/common.tcl constraints/func.sdc views/thermal_droop_sensor.lef \
     views/thermal_droop_sensor_ss.lib views/thermal_droop_sensor_ff.lib
 
-.PHONY: all synth floorplan pdn place cts grt route eco final gds views check_final scan ir picture equiv early check ci signoff clean FORCE
+.PHONY: all synth floorplan pdn place cts grt route eco final gds views check_final scan ir picture equiv early check ci model_tests signoff clean FORCE
 
 all: place
 
@@ -184,12 +184,21 @@ ci:
 	@$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci -j $(SIGNOFF_JOBS) \
 	    > $(BUILD)/signoff_ci.log 2>&1 & function_checks=$$!; \
 	flow_status=0; \
-	{ $(MAKE) place && $(MAKE) equiv && $(MAKE) early && $(MAKE) check && $(XCHECK); } || flow_status=$$?; \
+	{ $(MAKE) model_tests && $(MAKE) place && $(MAKE) equiv && $(MAKE) early && $(MAKE) check && $(XCHECK); } || flow_status=$$?; \
 	function_status=0; \
 	wait $$function_checks || function_status=$$?; \
 	tail -n 25 $(BUILD)/signoff_ci.log; \
 	echo "ci: flow status $$flow_status, function checks status $$function_status"; \
 	test $$flow_status -eq 0 && test $$function_status -eq 0
+
+# Reference model tests
+model_tests:
+	@for test in model/test_*.py; do \
+	    echo "model_tests: $$test"; \
+	    python3 -m model.$$(basename $$test .py) > $(BUILD)/$$(basename $$test .py).log 2>&1 \
+	        || { tail -n 30 $(BUILD)/$$(basename $$test .py).log; exit 1; }; \
+	    tail -n 1 $(BUILD)/$$(basename $$test .py).log; \
+	done
 
 # Routed layout against the floorplan and scan targets
 check_final: $(FLOW_DIR)/6_final.odb

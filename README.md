@@ -69,14 +69,15 @@ Python module for the GDS merge, Verilator and Python 3.11 with NumPy.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off's lock, design, bench, coverage and mutants checks, beside synthesis, floorplan, grid and placement, equivalence of the placed netlist, sign-off's early checks, the floorplan and scan check and the four-state reset check |
+| `make ci` | The test command: sign-off's lock, design, bench, coverage and mutants checks, beside the model's tests, synthesis, floorplan, grid and placement, equivalence of the placed netlist, sign-off's early checks, the floorplan and scan check and the four-state reset check |
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco`, `final`, `gds` | One stage each, redone only when an input's content changes |
 | `make check_final` | The routed layout against the floorplan and scan targets (utilization, SLVT share, keep-outs, pins, layers, feed points, chains) |
 | `make scan` | The scan shift simulation of the routed netlist |
 | `make signoff` | The routed checks above, the four-state check, the whole sign-off run with its record, and the drop at the sensor's pins |
 | `make picture` | runs/placed.png and runs/routed.png |
 | `tb/run_bench.sh` | The nine testbench runs in Verilator |
-| `python3 -m pytest model/` | The model's own tests |
+| `make model_tests` | The model's own tests, with the plain runner in model/testing.py |
+| `make views` | The hand-off abstract (LEF) and the slow and fast timing models in build/views/ |
 
 ## Layout of the repository
 
