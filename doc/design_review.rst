@@ -39,7 +39,8 @@ Plan review
      - high
      - The descriptor is a slot in the ring, so waiting frames need no queue.
        Input is accepted while the samples held in the engine stay below
-       2·N\ :sub:`max` + 160, which bounds the backlog after back-pressure.
+       2·N\ :sub:`max` + 232 (160 at first, raised for row 16), which bounds
+       the backlog after back-pressure.
      - Cycle model back-pressure cases; bench run ``backpressure`` (10,000 and
        20,000 cycles, latency of every later transform).
      - passed

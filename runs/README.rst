@@ -21,9 +21,13 @@ Date        Commit   Stage reached             WNS (ps)   TNS (ps)   Hold    Ove
 2026-12-21  ed83cd2  clock trees, repair       +25.6      0          +10.0   \-        \-     51,843      2026-12-21-first-route.rst
 2026-12-21  ed83cd2  global route, repair      +21.1      0          +10.0   0 (3)     \-     52,189      2026-12-21-first-route.rst
 2026-12-21  ed83cd2  detailed route, repair    +26.1      0          +10.4   0         0      52,501      2026-12-21-first-route.rst
+2026-12-21  75bc932  global route, repair      +15.4      0          +9.4    0 (3)     \-     52,216      2026-12-21-grid-and-headroom.rst
+2026-12-21  75bc932  detailed route, repair    +15.2      0          +10.4   0         0      52,528      2026-12-21-grid-and-headroom.rst
+2026-12-21  1056fc2  global route, repair      +16.2      0          +9.4    0 (3)     \-     52,194      2026-12-21-grid-and-headroom.rst
+2026-12-21  1056fc2  detailed route, repair    +17.2      0          +10.2   0         0      52,507      2026-12-21-grid-and-headroom.rst
 ==========  =======  ========================  =========  =========  ======  ========  =====  ==========  ===============================
 
 (1) By synthesis's own path report with ideal clocks and fan-out wires. (2)
-Synthesized cell area, macros included. (3) Three
+Synthesized cell area, macros included. (3) Two or three
 global routing edges exceed the router's adjusted capacity, none its real one. The 7fb34ca
 row used the outline of 387.1 x 257.0 µm before it was committed.

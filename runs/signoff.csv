@@ -3,16 +3,16 @@ dauntless,bench_cycles,157157
 dauntless,bench_latency_margin_cycles,18
 dauntless,bench_out_cycles_per_sample,2
 dauntless,bench_stall_cycles_max,0
-dauntless,cell_area_um2,30222.4
+dauntless,cell_area_um2,30228.1
 dauntless,core_area_um2,93144
 dauntless,die_area_um2,95855.7
 dauntless,excepted_endpoints,1204
 dauntless,exceptions,20
-dauntless,hold_slack_ns,0.010097
+dauntless,hold_slack_ns,0.009907
 dauntless,max_delays_ns,14.8889
 dauntless,period_ns,0.8889
-dauntless,power_mw,151.15
-dauntless,setup_slack_ns,0.033596
-dauntless,synth_cells,153102
+dauntless,power_mw,151.488
+dauntless,setup_slack_ns,0.027069
+dauntless,synth_cells,153135
 dauntless,timed_endpoints,176780
-dauntless,wire_length_um,1.43794e+06
+dauntless,wire_length_um,1.4342e+06

@@ -12,53 +12,54 @@ ASAP7, with 20 SRAMs and a thermal and droop sensor macro.
 
 ## Targets and results
 
-The RTL is frozen at commit cc744aa (see the specification's section "RTL
-freeze"). Layout figures come from the layout of commit ed83cd2 (RTL cc744aa,
-outline 379.3 x 252.72 µm), built by `make gds`, and the sign-off figures from
-the whole sign-off run on that layout, recorded in runs/signoff.csv and
-runs/2026-12-21-first-signoff.rst. `MANTISSA_W` is 14.
+The RTL was frozen at commit cc744aa and changed once after that, in commit
+1056fc2, to raise the input headroom (see the specification's section "RTL
+freeze"). Layout figures come from the layout of commit 1056fc2 (outline
+379.3 x 252.72 µm), built by `make gds`, and the sign-off figures from the
+second whole sign-off run on that layout, recorded in runs/signoff.csv and
+runs/2026-12-21-second-signoff.rst. `MANTISSA_W` is 14.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Clock, setup at SS 0.63 V 100 C, 5% derate | 888.9 ps, slack ≥ 0 | +33.6 ps in sign-off (+26.1 ps in the flow), TNS 0; both modes pass at every corner | `make gds`, sign-off `slack`, `corners` |
-| Hold at SS, TT and FF | slack ≥ 0 | +10.1 ps at FF in sign-off (+10.4 ps in the flow) | sign-off `slack` |
+| Clock, setup at SS 0.63 V 100 C, 5% derate | 888.9 ps, slack ≥ 0 | +27.1 ps in sign-off (+17.2 ps in the flow), TNS 0; both modes pass at every corner | `make gds`, sign-off `slack`, `corners` |
+| Hold at SS, TT and FF | slack ≥ 0 | +9.9 ps at FF in sign-off (+10.2 ps in the flow) | sign-off `slack` |
 | Throughput | 2.0 cycles a sample | 2.000 | bench `workload`, `out_cycles_per_sample` |
-| Input stall, sink ready | ≤ 8 cycles | 0 | bench `workload`, `stall_cycles_max` |
+| Input stall, sink ready | ≤ 8 cycles | 0 in the workload, 2 in `review_pairs` | bench `workload`, `review_pairs` |
 | Latency from an empty engine | ≤ 4N + 72 cycles | 4N + 54 (margin 18) | bench `workload`, `latency_margin_cycles` |
 | SQNR, full-scale QPSK, every size | ≥ 50 dB | 54.4 dB at W = 14 (60.2 dB at W = 16) | `model/`, doc/tables/size_table.rst |
-| Utilization, routed | 56% within 1 point | 56.4% (52,501 µm² in a 93,144 µm² core) | `make check_final` |
-| Cells | ≤ 153,000 (1.5 × 102,000 planned) | 152,792 counted (153,123 synthesized, 41,575 registers) | sign-off `size` |
-| SLVT share | ≤ 35% of cells | 11.6% | `make check_final` |
-| Maximum slew | ≤ 0.32 ns | 0.51 ns at SS on 44 scan-enable pins: open | sign-off `electrical` |
-| Static IR drop | ≤ 3%, ≤ 1.5% at the sensor | 4.81% on VDD and 7.55% on VSS; 1.59% on VDD and 1.03% on VSS at the sensor: open | sign-off `ir`, `make ir` |
+| Utilization, routed | 56% within 1 point | 56.4% (52,507 µm² in a 93,144 µm² core) | `make check_final` |
+| Cells | ≤ 153,000 (1.5 × 102,000 planned) | 152,838 counted (153,135 synthesized, 41,575 registers) | sign-off `size` |
+| SLVT share | ≤ 35% of cells | 16.3% | `make check_final` |
+| Maximum slew | ≤ 0.32 ns | 0.292 ns at SS | sign-off `electrical` |
+| Static IR drop | ≤ 3%, ≤ 1.5% at the sensor | 1.16% on VDD and on VSS; 0.27% and 0.28% at the sensor's pins | sign-off `ir`, `make ir` |
 | DRC, LVS | clean | clean | sign-off `drc`, `lvs` |
 | Signals on M1–M7 | M8/M9 power only | met | `make check_final` |
 | Scan | 16 chains, flushed | 16 chains of 1,918 to 2,696 flops, all flushed, sensor and SRAM enables low in shift | `make scan` |
 | Mutants | 26 of 30 | 25 of 30: open | sign-off `mutants` |
-| Coverage | 90% lines and branches | passed | sign-off `coverage` |
+| Coverage | 90% lines and branches | 99.8% and 99.0% | sign-off `coverage` |
 
 ## State
 
 Closed: the specification, interface and review (doc/), the bit-true and cycle
-models (model/), the full RTL at full size (rtl/), frozen at cc744aa, the
-self-checking testbench, whose nine runs pass bit-exactly against the model,
-and the flow from synthesis to GDS: 16 scan chains stitched by place and
-flushed on the routed netlist, clock trees for `clk` and `pclk`, routing on M2
-to M7 with no DRC marker, repair on extracted wires, fill and the GDS merge, in
-an outline derived from the routed area. The whole sign-off run on that
-layout passed size, bench, coverage, equivalence, crossings, grid, gate-level
-simulation, placement, macros, routing, DRC, LVS, power, parasitics, slack,
-corners, clocks and the constraint checks (24 checks passed).
+models (model/), the full RTL at full size (rtl/), the self-checking
+testbench, whose nine runs pass bit-exactly against the model, and the flow
+from synthesis to GDS: 16 scan chains stitched by place and flushed on the
+routed netlist, clock trees for `clk` and `pclk`, routing on M2 to M7 with no
+DRC marker, slew and timing repair on extracted wires with the test inputs
+free, fill, the GDS merge and the hand-off views, in an outline derived from
+the routed area. The second whole sign-off run passed 25 checks, among them
+size, bench, coverage, equivalence, the register compare, crossings, grid,
+gate-level simulation, DRC, LVS, power, slack, corners, clocks and routing.
+It measured the static drop at 1.16% and the worst slew at 0.292 ns, both
+within their limits, and failed `ir` and `electrical` only because
+`signoff/pending` still listed them from the first run; those rows are
+removed.
 
-Open, each with its figure and cause in `signoff/pending` and the run record
-runs/2026-12-21-first-signoff.rst: the slew of the scan enable tree (0.51 ns
-against 0.32 ns on 44 pins at SS); the mutants bar (25 of 30 caught, 26
-needed, the survivors showing at no port); the register compare of the
-butterflies, which passed alone once they were listed under `[[retimed]]`;
-and the static drop (4.81% on VDD and 7.55% on VSS against 3%, and 1.59% at the sensor's VDD against 1.5%), for which the feed points and the upper mesh must be denser. The mixed-size latency allowance does not yet include the SRAM
-stages' minimum hold, and a burst of more than fourteen 12-point transforms
-between two 3,240-point ones misses the mixed-size latency bound (review rows
-13, 16 and 22). The design is not signed off.
+Open: the mutants bar (25 of 30 caught, 26 needed), with its figure and the
+reasons for the five survivors in `signoff/pending`; and the mixed-size latency
+bound for a burst of more than fourteen 12-point transforms between two
+3,240-point ones, which reaches the limit of sixteen transforms in flight
+(design review row 13). The design is not signed off.
 
 ## Use
 
