@@ -57,6 +57,11 @@ goals          pass     3 of 3 items
 record         n/a      17 figures written to ``runs/signoff.csv``
 =============  =======  ==========================================================================
 
+A run of ``ir`` and ``electrical`` alone (``signoff run --only
+ir,electrical``, six jobs, 64 minutes) on the same layout, with the two rows
+removed, passed both: ``PASS electrical 13 of 13 items`` and ``PASS ir 2 of 2
+items``, at 1.16% on both supplies.
+
 Before and after
 ----------------
 

@@ -53,7 +53,7 @@ gate-level simulation, DRC, LVS, power, slack, corners, clocks and routing.
 It measured the static drop at 1.16% and the worst slew at 0.292 ns, both
 within their limits, and failed `ir` and `electrical` only because
 `signoff/pending` still listed them from the first run; those rows are
-removed.
+removed, and a run of those two checks alone then passed both.
 
 Open: the mutants bar (25 of 30 caught, 26 needed), with its figure and the
 reasons for the five survivors in `signoff/pending`; and the mixed-size latency
