@@ -31,3 +31,6 @@ Date        Commit   Stage reached             WNS (ps)   TNS (ps)   Hold    Ove
 Synthesized cell area, macros included. (3) Two or three
 global routing edges exceed the router's adjusted capacity, none its real one. The 7fb34ca
 row used the outline of 387.1 x 257.0 µm before it was committed.
+
+Records of runs that judge no layout: 2026-12-22-mutant-survivors.rst (the
+third attempt at the five mutants that sign-off's check leaves alive).
