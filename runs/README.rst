@@ -32,5 +32,8 @@ Synthesized cell area, macros included. (3) Two or three
 global routing edges exceed the router's adjusted capacity, none its real one. The 7fb34ca
 row used the outline of 387.1 x 257.0 µm before it was committed.
 
-Records of runs that judge no layout: 2026-12-22-mutant-survivors.rst (the
-third attempt at the five mutants that sign-off's check leaves alive).
+Whole sign-off runs: 2026-12-21-first-signoff.rst (layout of ed83cd2),
+2026-12-21-second-signoff.rst and 2026-12-22-third-signoff.rst (both on the
+layout of 1056fc2). Records of runs that judge no layout:
+2026-12-22-mutant-survivors.rst (the third attempt at the five mutants that
+sign-off's check leaves alive).

@@ -16,8 +16,10 @@ The RTL was frozen at commit cc744aa and changed once after that, in commit
 1056fc2, to raise the input headroom (see the specification's section "RTL
 freeze"). Layout figures come from the layout of commit 1056fc2 (outline
 379.3 x 252.72 µm), built by `make gds`, and the sign-off figures from the
-second whole sign-off run on that layout, recorded in runs/signoff.csv and
-runs/2026-12-21-second-signoff.rst. `MANTISSA_W` is 14.
+third whole sign-off run on that layout, started at commit c511a54 and
+recorded in runs/signoff.csv and runs/2026-12-22-third-signoff.rst (the second
+run, in runs/2026-12-21-second-signoff.rst, gave the same figures).
+`MANTISSA_W` is 14.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
@@ -47,16 +49,17 @@ from synthesis to GDS: 16 scan chains stitched by place and flushed on the
 routed netlist, clock trees for `clk` and `pclk`, routing on M2 to M7 with no
 DRC marker, slew and timing repair on extracted wires with the test inputs
 free, fill, the GDS merge and the hand-off views, in an outline derived from
-the routed area. The second whole sign-off run passed 25 checks, among them
-size, bench, coverage, equivalence, the register compare, crossings, grid,
-gate-level simulation, DRC, LVS, power, slack, corners, clocks and routing.
-It measured the static drop at 1.16% and the worst slew at 0.292 ns, both
-within their limits, and failed `ir` and `electrical` only because
-`signoff/pending` still listed them from the first run; those rows are
-removed, and a run of those two checks alone then passed both.
+the routed area. The third whole sign-off run gave `SIGNOFF OPEN`: all 27
+checks that apply passed, among them size, bench, coverage, equivalence, the
+register compare, crossings, grid, gate-level simulation, DRC, LVS, power,
+static drop, electrical limits, slack, corners, clocks and routing. Only
+`mutants` failed, and it stands in `signoff/pending`.
 
 Open: the mutants bar (25 of 30 caught, 26 needed), with its figure and the
-reasons for the five survivors in `signoff/pending`; and the mixed-size latency
+reasons for the five survivors in `signoff/pending`. It stays listed after
+three attempts: a search for stronger tests, a reading of the RTL with a port
+comparison, and sequential proofs that gave no answer
+(runs/2026-12-22-mutant-survivors.rst). Also open: the mixed-size latency
 bound for a burst of more than fourteen 12-point transforms between two
 3,240-point ones, which reaches the limit of sixteen transforms in flight
 (design review row 13). The design is not signed off.
