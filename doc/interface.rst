@@ -173,7 +173,10 @@ since reset, bit 17 ``DROOP``, the sensor's droop flag in the last cycle, and bi
 The alarm register is set in each ``pclk`` cycle to (``DROOP_ALARM_EN`` and
 ``DROOP``) or (``TEMP_ALARM_EN`` and ``TEMP_VALID`` and ``TEMP`` ≥
 ``TEMP_LIMIT``), and ``sensor_alarm`` is that register ANDed with ``presetn``
-and with the inverse of ``scan_mode``.
+and with the inverse of ``scan_mode``. The sensor's outputs change 300 ps after a
+rising edge of ``pclk``. A droop that the sensor sees before a rising edge
+therefore reaches its ``DROOP`` output at that edge, ``STATUS.DROOP`` at the
+next one and ``sensor_alarm`` at the one after.
 
 Counters and the core-domain status bits are copied to the APB domain as one
 coherent snapshot by a request and acknowledge handshake, so a read returns
@@ -267,3 +270,8 @@ Test mode
 ``EN`` and ``START`` low and forces ``sensor_alarm`` to 0. ``scan_en`` shifts the
 16 chains, which are stitched in layout. The reset synchronizers are the only
 flip-flops off the chains.
+
+Table and twiddle writes are not meant for test mode. A twiddle write there
+changes no twiddle table, because the SRAMs are held, but a write of word 0
+reaches the copy of pair 0 that each twiddle generator keeps in flip-flops. If
+you write twiddles in test mode, load all of them again afterwards.

@@ -379,7 +379,8 @@ reference model's vectors in ``tests/cases/``. Its runs cover the sustained
 mixed-size workload that measures throughput and gives the activity for power,
 every size from an empty engine, the held-frame sequences, each reset alone in
 mid-traffic, long back-pressure, malformed transforms, the register and load
-rules, and the sensor.
+rules, the sensor and its alarm timing, short bursts at one beat a cycle into an
+empty engine, and a twiddle write in test mode.
 
 The scan shift simulation (``make scan``) flushes a pattern through each of the
 16 chains of the routed netlist, finds each chain's length and polarity, and

@@ -1281,6 +1281,19 @@ module dauntless_tb;
     source_spacing = 1;
     for (int count = 0; count < 8; count++) void'(send(count % 2 == 0 ? qpsk_case(sizes[count]) : low_case(sizes[7 - count])));
     wait_idle();
+
+    // Send short bursts at one beat a cycle into an empty engine
+    // A round of three transforms moves the ring by three slots, one descriptor slot
+    // each, so four rounds meet every word alignment. The last four rounds repeat them
+    // on the other cycle parity.
+    $display("[%0t] two of 12 and one of 240 at one beat a cycle, from an empty engine", $realtime);
+    for (int round = 0; round < 8; round++) begin
+      while (cycle % 2 != round / 4) @(posedge clk);
+      void'(send(low_case(0)));
+      void'(send(qpsk_case(0)));
+      void'(send(low_case(13)));
+      wait_idle();
+    end
     source_spacing = 2;
 
     // Change the radix of stage 7 at every transform while the sink takes beats irregularly
@@ -1628,7 +1641,24 @@ module dauntless_tb;
     apb_check(REG_SENSOR_STATUS, alarm ? SENSOR_ALARM : 32'h0, SENSOR_ALARM, what);
   endtask
 
+  // Change the droop between two pclk edges and time the alarm
+  // The sensor's outputs follow the rising edge of pclk, so the droop reaches its
+  // DROOP pin at the first edge, STATUS.DROOP at the second and the alarm register at the third.
+  task automatic change_droop(input bit level, input string what);
+    @(posedge pclk);
+    #(APB_SKEW);
+    sensor_env_pkg::droop = level;
+    for (int rising = 1; rising <= 3; rising++) begin
+      @(posedge pclk);
+      #(APB_SKEW);
+      if (sensor_alarm !== (rising == 3 ? level : !level))
+        report_error($sformatf("%s: sensor_alarm %0b after pclk edge %0d of the droop change", what, sensor_alarm, rising));
+    end
+  endtask
+
   task automatic test_sensor();
+    int pair;
+    pair = int'(setup_words[SETUP_TWIDDLE_PAIR]);
     sensor_env_pkg::temperature_code = 10'h2A7;
     sensor_env_pkg::droop = 1'b0;
 
@@ -1666,10 +1696,10 @@ module dauntless_tb;
     sensor_expect(1'b0, "droop with its alarm disabled");
     apb_write(REG_SENSOR_CTRL, SENSOR_EN | SENSOR_DROOP_ALARM_EN | (32'h3FF << 16));
     sensor_expect(1'b1, "droop alarm");
-    sensor_env_pkg::droop = 1'b0;
+    change_droop(1'b0, "droop gone");
     sensor_expect(1'b0, "droop gone");
     apb_check(REG_SENSOR_STATUS, 32'h0, SENSOR_DROOP, "DROOP flag cleared");
-    sensor_env_pkg::droop = 1'b1;
+    change_droop(1'b1, "droop back");
     sensor_expect(1'b1, "droop back");
 
     // Test mode forces the alarm low and holds EN and START low
@@ -1682,12 +1712,24 @@ module dauntless_tb;
     wait_pclk(20);
     apb_check(REG_SENSOR_STATUS, 32'h155, 32'h3FF, "TEMP after START in scan_mode");
     if (sensor_alarm) report_error("sensor_alarm high in scan_mode");
+
+    // Rewrite a twiddle pair in test mode
+    // Test mode holds every SRAM chip enable low, so no twiddle table may take the new value.
+    $display("[%0t] twiddle pair %0d rewritten in scan_mode", $realtime, pair);
+    write_twiddle_word(pair, setup_words[SETUP_TWIDDLE_VALUE], twiddle_words[pair + 1]);
     #0.6;
     scan_mode = 1'b0;
     sensor_expect(1'b1, "droop alarm after scan_mode");
     apb_write(REG_SENSOR_CTRL, SENSOR_EN | SENSOR_DROOP_ALARM_EN | SENSOR_START | (32'h3FF << 16));
     wait_pclk(20);
     apb_check(REG_SENSOR_STATUS, SENSOR_TEMP_VALID | 32'h0F0, SENSOR_TEMP_VALID | 32'h3FF, "conversion after scan_mode");
+
+    // Check the loaded pair in a transform that uses it
+    $display("[%0t] transform after the twiddle write in scan_mode", $realtime);
+    set_enable(1'b1);
+    void'(send(qpsk_case(case_index(int'(setup_words[SETUP_TWIDDLE_CASE])))));
+    wait_idle();
+    check_counters("after scan_mode");
 
     // The APB reset clears the controls and the alarm at once
     $display("[%0t] presetn with droop", $realtime);
