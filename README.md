@@ -15,11 +15,11 @@ ASAP7, with 20 SRAMs and a thermal and droop sensor macro.
 The RTL was frozen at commit cc744aa and changed once after that, in commit
 1056fc2, to raise the input headroom (see the specification's section "RTL
 freeze"). Layout figures come from the layout of commit 1056fc2 (outline
-379.3 x 252.72 µm), built by `make gds`, and the sign-off figures from the
-third whole sign-off run on that layout, started at commit c511a54 and
-recorded in runs/signoff.csv and runs/2026-12-22-third-signoff.rst (the second
-run, in runs/2026-12-21-second-signoff.rst, gave the same figures).
-`MANTISSA_W` is 14.
+379.3 x 252.72 µm), built by `make gds` and rebuilt from an empty build folder
+at commit 2bb9f4c with the same result. The sign-off figures come from the
+fourth whole sign-off run, on that rebuilt layout at commit 2bb9f4c, recorded
+in runs/signoff.csv and runs/2026-12-22-fourth-signoff.rst (the second and
+third runs gave the same figures). `MANTISSA_W` is 14.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
@@ -34,10 +34,10 @@ run, in runs/2026-12-21-second-signoff.rst, gave the same figures).
 | SLVT share | ≤ 35% of cells | 16.3% | `make check_final` |
 | Maximum slew | ≤ 0.32 ns | 0.292 ns at SS | sign-off `electrical` |
 | Static IR drop | ≤ 3%, ≤ 1.5% at the sensor | 1.16% on VDD and on VSS; 0.27% and 0.28% at the sensor's pins | sign-off `ir`, `make ir` |
-| DRC, LVS | clean | clean | sign-off `drc`, `lvs` |
+| DRC, LVS | clean | DRC: 0 violations on the 198 of 988 windows drawn; 0 on each of ten more draws, 614 windows together (runs/2026-12-22-review-draws.rst). LVS: clean | sign-off `drc`, `lvs` |
 | Signals on M1–M7 | M8/M9 power only | met | `make check_final` |
 | Scan | 16 chains, flushed | 16 chains of 1,918 to 2,696 flops, all flushed, sensor and SRAM enables low in shift | `make scan` |
-| Mutants | 26 of 30 | 25 of 30: open | sign-off `mutants` |
+| Mutants | 26 of 30 | 25 of 30: open (control 18 of 20); review draws: seed 2 26 of 30, seed 3 24 of 30 | sign-off `mutants` |
 | Coverage | 90% lines and branches | 99.8% and 99.0% | sign-off `coverage` |
 
 ## State
@@ -49,20 +49,30 @@ from synthesis to GDS: 16 scan chains stitched by place and flushed on the
 routed netlist, clock trees for `clk` and `pclk`, routing on M2 to M7 with no
 DRC marker, slew and timing repair on extracted wires with the test inputs
 free, fill, the GDS merge and the hand-off views, in an outline derived from
-the routed area. The third whole sign-off run gave `SIGNOFF OPEN`: all 27
+the routed area. The fourth whole sign-off run gave `SIGNOFF OPEN`: all 27
 checks that apply passed, among them size, bench, coverage, equivalence, the
 register compare, crossings, grid, gate-level simulation, DRC, LVS, power,
 static drop, electrical limits, slack, corners, clocks and routing. Only
-`mutants` failed, and it stands in `signoff/pending`.
+`mutants` failed, and it stands in `signoff/pending`. That run judged the
+layout rebuilt on a replaced machine, with the bench of commit f4d5a19; the
+third run, on the layout before the rebuild and the older bench, gave the same
+verdict and figures.
 
 Open: the mutants bar (25 of 30 caught, 26 needed), with its figure and the
 reasons for the five survivors in `signoff/pending`. It stays listed after
 three attempts: a search for stronger tests, a reading of the RTL with a port
 comparison, and sequential proofs that gave no answer
-(runs/2026-12-22-mutant-survivors.rst). Also open: the mixed-size latency
+(runs/2026-12-22-mutant-survivors.rst). Review draws with seeds 2 and 3 found
+three gaps in the bench, which now have tests; they catch none of the default
+draw's five (runs/2026-12-22-review-draws.rst). Also open: the mixed-size latency
 bound for a burst of more than fourteen 12-point transforms between two
 3,240-point ones, which reaches the limit of sixteen transforms in flight
-(design review row 13). The design is not signed off.
+(design review row 13). Listed weaknesses: a twiddle write of word 0 in test
+mode changes the pair 0 copy that each twiddle generator keeps in flip-flops
+but no SRAM table, so the twiddles must be loaded again after it (doc/interface.rst,
+"Test mode"); and ten review draws of sign-off's DRC check reach 614 of the die's 988
+windows, so the rest of the die has no DRC result. The design is not
+signed off.
 
 ## Use
 
