@@ -382,6 +382,19 @@ mid-traffic, long back-pressure, malformed transforms, the register and load
 rules, the sensor and its alarm timing, short bursts at one beat a cycle into an
 empty engine, and a twiddle write in test mode.
 
+The testbench also binds ``tb/memory_monitor.sv`` to every SRAM macro model.
+At the macro pins it checks two rules of this document in every run: the
+macros that form one stage word (both 128x64 of stage 4, the three 256x128 of
+stage 7) share one chip enable in every cycle and, while enabled, one write
+enable and address; and ``scan_mode`` holds every SRAM chip enable low. It finds
+the macros by instance path, which holds the same names in the RTL and in the
+flattened netlists, fails if it does not find all twenty, and judges from the
+first core reset on. The figures of accesses per word period in the stage
+memory table count one frame's streams. At the macro pins some word periods
+of the testbench runs hold more accesses, up to 7 in 8 cycles in stage 6 and
+12 in 24 in stage 7 (runs/2026-12-22-memory-monitor.rst), so the monitor does
+not hold the stages to those figures.
+
 The scan shift simulation (``make scan``) flushes a pattern through each of the
 16 chains of the routed netlist, finds each chain's length and polarity, and
 checks that ``sensor_alarm``, the sensor's ``EN`` and ``START`` and every SRAM
