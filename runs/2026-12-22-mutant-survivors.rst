@@ -77,3 +77,6 @@ The mutants bar stays open at 25 of 30, listed in ``signoff/pending``. This
 makes three well-founded attempts: stronger tests, reading with port
 comparison, and proofs. No test was found that tells any of the five from the
 design, and no proof decided them either way.
+
+Later, the SRAM macro monitor of 2026-12-22-memory-monitor.rst caught mutant 20
+at the macro pins, which brought the check to 26 of 30.

@@ -41,5 +41,6 @@ Whole sign-off runs: 2026-12-21-first-signoff.rst (layout of ed83cd2),
 layout of 1056fc2), and 2026-12-22-fourth-signoff.rst (on the same layout,
 rebuilt at 2bb9f4c). Records of runs that judge no layout:
 2026-12-22-mutant-survivors.rst (the third attempt at the five mutants that
-sign-off's check leaves alive) and 2026-12-22-review-draws.rst (mutants and DRC
-windows drawn with other seeds).
+sign-off's check leaves alive), 2026-12-22-review-draws.rst (mutants and DRC
+windows drawn with other seeds) and 2026-12-22-memory-monitor.rst (the SRAM
+macro monitor, which brings the mutants check to 26 of 30).

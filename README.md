@@ -37,7 +37,7 @@ third runs gave the same figures). `MANTISSA_W` is 14.
 | DRC, LVS | clean | DRC: 0 violations on the 198 of 988 windows drawn; 0 on each of ten more draws, 614 windows together (runs/2026-12-22-review-draws.rst). LVS: clean | sign-off `drc`, `lvs` |
 | Signals on M1–M7 | M8/M9 power only | met | `make check_final` |
 | Scan | 16 chains, flushed | 16 chains of 1,918 to 2,696 flops, all flushed, sensor and SRAM enables low in shift | `make scan` |
-| Mutants | 26 of 30 | 25 of 30: open (control 18 of 20); review draws: seed 2 26 of 30, seed 3 24 of 30 | sign-off `mutants` |
+| Mutants | 26 of 30 | 26 of 30 with the SRAM macro monitor's extra bench (control 18 of 20), 25 of 30 by the main bench alone, which binds at a release | sign-off `mutants` (runs/2026-12-22-memory-monitor.rst) |
 | Coverage | 90% lines and branches | 99.8% and 99.0% | sign-off `coverage` |
 
 ## State
@@ -53,18 +53,28 @@ the routed area. The fourth whole sign-off run gave `SIGNOFF OPEN`: all 27
 checks that apply passed, among them size, bench, coverage, equivalence, the
 register compare, crossings, grid, gate-level simulation, DRC, LVS, power,
 static drop, electrical limits, slack, corners, clocks and routing. Only
-`mutants` failed, and it stands in `signoff/pending`. That run judged the
-layout rebuilt on a replaced machine, with the bench of commit f4d5a19; the
+`mutants` failed (25 of 30), and it stood in the pending list. That run judged
+the layout rebuilt on a replaced machine, with the bench of commit f4d5a19; the
 third run, on the layout before the rebuild and the older bench, gave the same
 verdict and figures.
 
-Open: the mutants bar (25 of 30 caught, 26 needed), with its figure and the
-reasons for the five survivors in `signoff/pending`. It stays listed after
-three attempts: a search for stronger tests, a reading of the RTL with a port
-comparison, and sequential proofs that gave no answer
-(runs/2026-12-22-mutant-survivors.rst). Review draws with seeds 2 and 3 found
-three gaps in the bench, which now have tests; they catch none of the default
-draw's five (runs/2026-12-22-review-draws.rst). Also open: the mixed-size latency
+Since then, commit 09e7278 added an SRAM macro monitor (`tb/memory_monitor.sv`)
+as an extra bench of the sign-off configuration. It checks at the macro pins
+that the macros of one stage word are accessed together and that `scan_mode`
+holds every chip enable low, and it catches survivor 20, whose second stage 4
+macro reads in every idle cycle. Sign-off's design, bench, coverage and mutants
+checks then passed, the mutants check with 26 of 30, and the pending list is
+now empty (runs/2026-12-22-memory-monitor.rst). Neither the RTL nor the layout
+changed, but no whole sign-off run has been made at this commit, so no
+`SIGNOFF PASS` verdict stands yet.
+
+Open: a whole sign-off run at commit 09e7278 or later, which alone can give
+the verdict. The mutants bar is met only with the extra bench: the main bench
+alone catches 25 of 30, which would fail at a release. The four survivors left
+(1, 7, 10 and 13) keep the reasons of runs/2026-12-22-mutant-survivors.rst,
+which rest on reading and port comparison, not on a proof. Review draws with
+seeds 2 and 3 found three gaps in the bench, which now have tests
+(runs/2026-12-22-review-draws.rst). Also open: the mixed-size latency
 bound for a burst of more than fourteen 12-point transforms between two
 3,240-point ones, which reaches the limit of sixteen transforms in flight
 (design review row 13). Listed weaknesses: a twiddle write of word 0 in test
@@ -89,7 +99,7 @@ Python module for the GDS merge, Verilator and Python 3.11 with NumPy.
 | `make scan` | The scan shift simulation of the routed netlist |
 | `make signoff` | The routed checks above, the four-state check, the whole sign-off run with its record, and the drop at the sensor's pins |
 | `make picture` | runs/placed.png and runs/routed.png |
-| `tb/run_bench.sh` | The nine testbench runs in Verilator |
+| `tb/run_bench.sh` | The nine testbench runs in Verilator; with `MONITOR=1`, the extra bench with the SRAM macro monitor (runs `sensor core_reset`) |
 | `make model_tests` | The model's own tests, with the plain runner in model/testing.py |
 | `make views` | The hand-off abstract (LEF) and the slow and fast timing models in build/views/ |
 
@@ -104,7 +114,7 @@ Python module for the GDS merge, Verilator and Python 3.11 with NumPy.
 | constraints/ | func.sdc and shift.sdc |
 | flow/ | Layout stages from floorplan to GDS, with their settings |
 | views/ | The sensor macro's LEF and Liberty views |
-| signoff/ | Sign-off configuration, locked limits and the open items |
+| signoff/ | Sign-off configuration and locked limits; a failing check that is still open would stand in `signoff/pending`, absent while none is |
 | scripts/ | The floorplan and scan check, and the drop check at the sensor |
 | tools/ | Everything that names the tools |
 | runs/ | Run table, run records, sign-off record and the layout pictures |
