@@ -271,6 +271,10 @@ Test mode
 16 chains, which are stitched in layout. The reset synchronizers are the only
 flip-flops off the chains.
 
+Beats offered in test mode are accepted and checked as in functional mode, but
+the held ring SRAMs store none of their samples, so a transform sent in test
+mode has no defined output.
+
 Table and twiddle writes are not meant for test mode. A twiddle write there
 changes no twiddle table, because the SRAMs are held, but a write of word 0
 reaches the copy of pair 0 that each twiddle generator keeps in flip-flops. If

@@ -380,10 +380,13 @@ mixed-size workload that measures throughput and gives the activity for power,
 every size from an empty engine, the held-frame sequences, each reset alone in
 mid-traffic, long back-pressure, malformed transforms, the register and load
 rules, the sensor and its alarm timing, short bursts at one beat a cycle into an
-empty engine, and a twiddle write in test mode.
+empty engine, and a twiddle write and a dropped 3,000-sample transform in test
+mode.
 
-The testbench also binds ``tb/memory_monitor.sv`` to every SRAM macro model.
-At the macro pins it checks two rules of this document in every run: the
+The sign-off configuration's extra bench runs the sensor and core reset runs
+again with ``tb/memory_monitor.sv`` bound to every SRAM macro model
+(``MONITOR=1 tb/run_bench.sh`` does the same). At the macro pins it checks two
+rules of this document: the
 macros that form one stage word (both 128x64 of stage 4, the three 256x128 of
 stage 7) share one chip enable in every cycle and, while enabled, one write
 enable and address; and ``scan_mode`` holds every SRAM chip enable low. It finds

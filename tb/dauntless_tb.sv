@@ -1717,6 +1717,16 @@ module dauntless_tb;
     // Test mode holds every SRAM chip enable low, so no twiddle table may take the new value.
     $display("[%0t] twiddle pair %0d rewritten in scan_mode", $realtime, pair);
     write_twiddle_word(pair, setup_words[SETUP_TWIDDLE_VALUE], twiddle_words[pair + 1]);
+
+    // Send samples through the input ring in test mode
+    // The early tlast drops the transform, so no output is due. Its 3,000 samples
+    // reach the first four ring SRAMs, whose chip enables test mode holds low.
+    $display("[%0t] dropped transform through the input ring in scan_mode", $realtime);
+    set_enable(1'b1);
+    void'(send_bad(low_case(52), 52, 3000, LENGTH_ERROR));
+    wait_sent();
+    wait_clk(40);
+    if (m_axis_tvalid) report_error("m_axis_tvalid high after a dropped transform in scan_mode");
     #0.6;
     scan_mode = 1'b0;
     sensor_expect(1'b1, "droop alarm after scan_mode");
