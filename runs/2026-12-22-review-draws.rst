@@ -107,6 +107,11 @@ Draw   Caught (26 needed)    Control (14 needed)    Check
 The default draw is unchanged, because none of its five survivors shows at a
 port (see 2026-12-22-mutant-survivors.rst).
 
+Later, with the SRAM macro monitor's extra bench (2026-12-22-memory-monitor.rst)
+and the sensor run's dropped transform in test mode, draw 3 catches its mutant
+20 and reaches 25 of 30 (control 16 of 20), still short of 26
+(2026-12-22-fifth-signoff.rst).
+
 DRC windows
 -----------
 

@@ -26,6 +26,7 @@ Date        Commit   Stage reached             WNS (ps)   TNS (ps)   Hold    Ove
 2026-12-21  1056fc2  global route, repair      +16.2      0          +9.4    0 (3)     \-     52,194      2026-12-21-grid-and-headroom.rst
 2026-12-21  1056fc2  detailed route, repair    +17.2      0          +10.2   0         0      52,507      2026-12-21-grid-and-headroom.rst
 2026-12-22  2bb9f4c  detailed route, repair    +17.2      0          +10.2   0         0      52,507      2026-12-22-fourth-signoff.rst
+2026-12-22  f2207ed  detailed route, repair    +17.2      0          +10.2   0         0      52,507      2026-12-22-fifth-signoff.rst
 ==========  =======  ========================  =========  =========  ======  ========  =====  ==========  ===============================
 
 (1) By synthesis's own path report with ideal clocks and fan-out wires. (2)
@@ -33,13 +34,14 @@ Synthesized cell area, macros included. (3) Two or three
 global routing edges exceed the router's adjusted capacity, none its real one. The 7fb34ca
 row used the outline of 387.1 x 257.0 µm before it was committed.
 
-The 2bb9f4c row is a rebuild from an empty build folder on a replaced machine,
-with the same inputs as 1056fc2; it gave the same layout.
+The 2bb9f4c and f2207ed rows are rebuilds from an empty build folder, each on a
+replaced machine, with the same inputs as 1056fc2; each gave the same layout.
 
 Whole sign-off runs: 2026-12-21-first-signoff.rst (layout of ed83cd2),
 2026-12-21-second-signoff.rst and 2026-12-22-third-signoff.rst (both on the
-layout of 1056fc2), and 2026-12-22-fourth-signoff.rst (on the same layout,
-rebuilt at 2bb9f4c). Records of runs that judge no layout:
+layout of 1056fc2), 2026-12-22-fourth-signoff.rst (on the same layout,
+rebuilt at 2bb9f4c) and 2026-12-22-fifth-signoff.rst (rebuilt again at
+f2207ed; the first ``SIGNOFF PASS``). Records of runs that judge no layout:
 2026-12-22-mutant-survivors.rst (the third attempt at the five mutants that
 sign-off's check leaves alive), 2026-12-22-review-draws.rst (mutants and DRC
 windows drawn with other seeds) and 2026-12-22-memory-monitor.rst (the SRAM

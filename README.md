@@ -16,10 +16,10 @@ The RTL was frozen at commit cc744aa and changed once after that, in commit
 1056fc2, to raise the input headroom (see the specification's section "RTL
 freeze"). Layout figures come from the layout of commit 1056fc2 (outline
 379.3 x 252.72 µm), built by `make gds` and rebuilt from an empty build folder
-at commit 2bb9f4c with the same result. The sign-off figures come from the
-fourth whole sign-off run, on that rebuilt layout at commit 2bb9f4c, recorded
-in runs/signoff.csv and runs/2026-12-22-fourth-signoff.rst (the second and
-third runs gave the same figures). `MANTISSA_W` is 14.
+at commits 2bb9f4c and f2207ed with the same result. The sign-off figures come
+from the fifth whole sign-off run, at commit f2207ed on that rebuilt layout,
+which gave `SIGNOFF PASS` (runs/2026-12-22-fifth-signoff.rst, figures in
+runs/signoff.csv, equal to the fourth run's). `MANTISSA_W` is 14.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
@@ -37,52 +37,49 @@ third runs gave the same figures). `MANTISSA_W` is 14.
 | DRC, LVS | clean | DRC: 0 violations on the 198 of 988 windows drawn; 0 on each of ten more draws, 614 windows together (runs/2026-12-22-review-draws.rst). LVS: clean | sign-off `drc`, `lvs` |
 | Signals on M1–M7 | M8/M9 power only | met | `make check_final` |
 | Scan | 16 chains, flushed | 16 chains of 1,918 to 2,696 flops, all flushed, sensor and SRAM enables low in shift | `make scan` |
-| Mutants | 26 of 30 | 26 of 30 with the SRAM macro monitor's extra bench (control 18 of 20), 25 of 30 by the main bench alone, which binds at a release | sign-off `mutants` (runs/2026-12-22-memory-monitor.rst) |
+| Mutants | 26 of 30 | 26 of 30 with the SRAM macro monitor's extra bench (control 18 of 20), 25 of 30 by the main bench alone, which binds at a release | sign-off `mutants` (runs/2026-12-22-fifth-signoff.rst) |
 | Coverage | 90% lines and branches | 99.8% and 99.0% | sign-off `coverage` |
 
 ## State
 
+Signed off: the fifth whole sign-off run, at commit f2207ed, gave
+`SIGNOFF PASS dauntless: 28 passed` (runs/2026-12-22-fifth-signoff.rst). Every
+check that applies passed, among them size, bench, coverage, mutants,
+equivalence, the register compare, crossings, grid, gate-level simulation,
+DRC, LVS, power, static drop, electrical limits, slack, corners, clocks and
+routing. The project's own checks in `make signoff` passed with it: the
+floorplan and scan check, the scan flush of the 16 chains, the four-state
+reset check and the drop at the sensor's pins.
+
 Closed: the specification, interface and review (doc/), the bit-true and cycle
 models (model/), the full RTL at full size (rtl/), the self-checking
-testbench, whose nine runs pass bit-exactly against the model, and the flow
+testbench, whose nine runs pass bit-exactly against the model, the SRAM macro
+monitor that the sign-off configuration runs as an extra bench
+(`tb/memory_monitor.sv`, runs/2026-12-22-memory-monitor.rst), and the flow
 from synthesis to GDS: 16 scan chains stitched by place and flushed on the
 routed netlist, clock trees for `clk` and `pclk`, routing on M2 to M7 with no
 DRC marker, slew and timing repair on extracted wires with the test inputs
 free, fill, the GDS merge and the hand-off views, in an outline derived from
-the routed area. The fourth whole sign-off run gave `SIGNOFF OPEN`: all 27
-checks that apply passed, among them size, bench, coverage, equivalence, the
-register compare, crossings, grid, gate-level simulation, DRC, LVS, power,
-static drop, electrical limits, slack, corners, clocks and routing. Only
-`mutants` failed (25 of 30), and it stood in the pending list. That run judged
-the layout rebuilt on a replaced machine, with the bench of commit f4d5a19; the
-third run, on the layout before the rebuild and the older bench, gave the same
-verdict and figures.
+the routed area.
 
-Since then, commit 09e7278 added an SRAM macro monitor (`tb/memory_monitor.sv`)
-as an extra bench of the sign-off configuration. It checks at the macro pins
-that the macros of one stage word are accessed together and that `scan_mode`
-holds every chip enable low, and it catches survivor 20, whose second stage 4
-macro reads in every idle cycle. Sign-off's design, bench, coverage and mutants
-checks then passed, the mutants check with 26 of 30, and the pending list is
-now empty (runs/2026-12-22-memory-monitor.rst). Neither the RTL nor the layout
-changed, but no whole sign-off run has been made at this commit, so no
-`SIGNOFF PASS` verdict stands yet.
-
-Open: a whole sign-off run at commit 09e7278 or later, which alone can give
-the verdict. The mutants bar is met only with the extra bench: the main bench
-alone catches 25 of 30, which would fail at a release. The four survivors left
-(1, 7, 10 and 13) keep the reasons of runs/2026-12-22-mutant-survivors.rst,
-which rest on reading and port comparison, not on a proof. Review draws with
-seeds 2 and 3 found three gaps in the bench, which now have tests
-(runs/2026-12-22-review-draws.rst). Also open: the mixed-size latency
-bound for a burst of more than fourteen 12-point transforms between two
+Open: the mutants bar is met only with the extra bench. The main bench alone
+catches 25 of 30, which would fail at a release, where the extra bench does
+not count. The four survivors (1, 7, 10 and 13) keep the reasons of
+runs/2026-12-22-mutant-survivors.rst, which rest on reading and port
+comparison, not on a proof. Review draws with other seeds found gaps in the
+bench, which now have tests (runs/2026-12-22-review-draws.rst,
+runs/2026-12-22-fifth-signoff.rst); draw 2 passes, draw 3 still fails at 25 of
+30. The nine bench runs took 48 s together inside sign-off, against a plan of
+under 40 s; no time on an idle machine was taken. Also open: the mixed-size
+latency bound for a burst of more than fourteen 12-point transforms between two
 3,240-point ones, which reaches the limit of sixteen transforms in flight
 (design review row 13). Listed weaknesses: a twiddle write of word 0 in test
 mode changes the pair 0 copy that each twiddle generator keeps in flip-flops
-but no SRAM table, so the twiddles must be loaded again after it (doc/interface.rst,
-"Test mode"); and ten review draws of sign-off's DRC check reach 614 of the die's 988
-windows, so the rest of the die has no DRC result. The design is not
-signed off.
+but no SRAM table, so the twiddles must be loaded again after it
+(doc/interface.rst, "Test mode"); the DRC check draws 198 of the die's 988
+windows, and ten review draws reach 614 together, so the rest of the die has no
+DRC result; the SRAM paths are timed with typical views only, and power and
+drop are estimates.
 
 ## Use
 
