@@ -44,9 +44,10 @@ check counts the length error. Scratch runs, not kept in the repository:
 Whole run
 ---------
 
-``make signoff SIGNOFF_JOBS=10`` ran at commit f2207ed and took 281 minutes, 16,650 s of them in sign-off itself (the fourth run took
-146; this one shared the machine with scratch bench builds at its start and
-with review draw 3 near its end).
+``make signoff SIGNOFF_JOBS=10`` ran at commit f2207ed and took 281 minutes,
+16,650 s of them in sign-off itself. The fourth run took 146; this one ran
+beside scratch bench builds at its start and beside review draw 3 near its
+end.
 The project's own checks ran first in the same target and passed: the
 floorplan and scan check (19 of 19), the scan flush (16 chains, 41,571 flops)
 and the four-state reset check (control outputs known for 400 cycles after
@@ -110,10 +111,11 @@ The verdict covers what sign-off checks. Outside it, and noted by it:
 * The mutants bar is met only with the extra bench. The main bench alone
   catches 25 of 30, which would fail at a release, where the extra bench does
   not count. Review draw 3 fails at 25 of 30.
-* The bench's nine runs took 48 s together inside sign-off, and 49.6 s in
-  ``tb/run_bench.sh`` on this machine while the run's first checks went on
-  beside it, against a plan of under 40 s. A time on an idle machine was not
-  taken.
+* The bench's nine runs take longer than the plan of under 40 s together: 48 s
+  inside sign-off, 49.6 s in ``tb/run_bench.sh`` while the run's first checks
+  went on beside it, and 41.7 s in ``tb/run_bench.sh`` on the idle machine
+  after the run (``workload`` 6.3 s, ``review_pairs`` 9.0 s,
+  ``review_sweep`` 7.3 s, ``backpressure`` 8.0 s, the other five 10.8 s).
 * The DRC deck drew 198 of the die's 988 windows. The drop and the power are
   estimates, because the SRAMs' power is the plan's figure on top of their
   Liberty, and the SRAM paths are timed with typical views only.
@@ -121,3 +123,11 @@ The verdict covers what sign-off checks. Outside it, and noted by it:
   rebuilt on this machine.
 * Design review row 13 (a burst of more than fourteen 12-point transforms
   between two 3,240-point ones) stays open outside sign-off.
+
+Landing checks
+--------------
+
+``.ci/run`` on a clean clone of commit f2207ed, with an empty home, passed in
+1,025 s (the function checks' mutants check 26 of 30 among them). There the
+lock compare was not applicable, because the clone's folder had no locked
+files beside it.

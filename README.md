@@ -69,8 +69,8 @@ runs/2026-12-22-mutant-survivors.rst, which rest on reading and port
 comparison, not on a proof. Review draws with other seeds found gaps in the
 bench, which now have tests (runs/2026-12-22-review-draws.rst,
 runs/2026-12-22-fifth-signoff.rst); draw 2 passes, draw 3 still fails at 25 of
-30. The nine bench runs took 48 s together inside sign-off, against a plan of
-under 40 s; no time on an idle machine was taken. Also open: the mixed-size
+30. The nine bench runs take 41.7 s together on an idle machine (48 s inside
+sign-off), against a plan of under 40 s. Also open: the mixed-size
 latency bound for a burst of more than fourteen 12-point transforms between two
 3,240-point ones, which reaches the limit of sixteen transforms in flight
 (design review row 13). Listed weaknesses: a twiddle write of word 0 in test
