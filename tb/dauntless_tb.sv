@@ -51,6 +51,12 @@ module dauntless_tb;
   localparam int MAX_FRAMES = 8192;
   localparam int APB_TIMEOUT = 400;
   localparam real APB_SKEW = 0.2;
+  // clk period of the design (design.json), a constant so that every delay of
+  // the bench is known when it is built: a delay read at run time may be zero,
+  // and the simulator then schedules every time step for it, which made the
+  // runs about a fifth slower. +period_ns must agree with it within 0.5%.
+  localparam real CLK_PERIOD = 0.8889;
+  localparam real CLK_HALF = CLK_PERIOD / 2.0;
   localparam real PCLK_HALF = 2.0;
   localparam real PCLK_PHASE = 1.373;
 
@@ -156,7 +162,7 @@ module dauntless_tb;
 
   // Run state
   string test_name = "";
-  real clk_period = 0.8889;
+  real clk_period = CLK_PERIOD;
   longint cycle = 0;
   longint watchdog_cycles = 200000;
   int error_count = 0;
@@ -297,10 +303,9 @@ module dauntless_tb;
 
   // Clocks
   initial begin
-    void'($value$plusargs("period_ns=%f", clk_period));
     forever begin
-      #(clk_period / 2.0) clk = 1'b1;
-      #(clk_period / 2.0) clk = 1'b0;
+      #(CLK_HALF) clk = 1'b1;
+      #(CLK_HALF) clk = 1'b0;
     end
   end
 
@@ -637,7 +642,7 @@ module dauntless_tb;
   // Step to a point between two clk edges, so that an asynchronous pin change lands clear of them
   task automatic between_clk_edges();
     @(posedge clk);
-    #(clk_period * 0.3);
+    #(CLK_PERIOD * 0.3);
   endtask
 
   // APB master
@@ -1759,6 +1764,7 @@ module dauntless_tb;
   initial begin
     $timeformat(-9, 1, " ns", 12);
     void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("period_ns=%f", clk_period));
     void'($value$plusargs("seed=%d", random_state));
     if (random_state == 0) random_state = 1;
 
@@ -1771,6 +1777,8 @@ module dauntless_tb;
     $readmemh("tests/cases/patterns.hex", pattern_words);
     $readmemh("tests/cases/setup.hex", setup_words);
     $display("[%0t] test %s, clk period %0.4f ns, %0d cases", $realtime, test_name, clk_period, setup_words[SETUP_CASE_COUNT]);
+    if (clk_period < CLK_PERIOD * 0.995 || clk_period > CLK_PERIOD * 1.005)
+      abort_run($sformatf("+period_ns=%0.4f differs from the bench's clk period of %0.4f ns", clk_period, CLK_PERIOD));
 
     case (test_name)
       "workload": watchdog_cycles = 700000;
@@ -1797,7 +1805,7 @@ module dauntless_tb;
     end
 
     wait_clk(200);
-    #(clk_period * 0.25);
+    #(CLK_PERIOD * 0.25);
     if (output_queue.size() > 0) report_error($sformatf("%0d transforms never came out", output_queue.size()));
     $display("[%0t] %0d transforms checked, %0d of them against a latency bound", $realtime, frames_checked, latency_checked);
     $display("FIGURE cycles %0d", cycle);
