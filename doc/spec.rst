@@ -205,8 +205,10 @@ descriptor takes the slot just before the frame's first sample, so its word
 holds either the frame's first samples or the previous frame's last ones. It is
 written at ``tlast`` by rewriting that word from a saved copy, because the
 macros have no write mask. A frame with an error is discarded by rewinding the write
-pointer. Writes use odd cycles, one word per four samples, and reads use even
-cycles, one sample per access.
+pointer. Writes, one word per four samples, use odd cycles, and sample reads,
+one sample per access, use even cycles. The sequencer's descriptor fetches are
+reads too, but they take the odd cycles that no write uses, so the macros read
+in both cycle parities.
 
 The sequencer starts reading a frame when the frame is complete, the previous
 read has ended and fewer than sixteen frames are in flight. A frame is in flight
