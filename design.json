@@ -57,6 +57,7 @@
     "top": "dauntless_tb",
     "files": [
       "tb/sensor_env_pkg.sv",
+      "tb/memory_monitor.sv",
       "tb/models/fakeram_256x128.v",
       "tb/models/fakeram_256x64.v",
       "tb/models/fakeram7_128x64.v",
@@ -69,6 +70,9 @@
       "tests/cases"
     ],
     "timescale": "1ns/1ps",
+    "defines": {
+      "MACRO_CHECKS": 1
+    },
     "plusargs": [
       "+test=workload",
       "+test=review_pairs",

@@ -385,12 +385,13 @@ rules, the sensor and its alarm timing, short bursts at one beat a cycle into an
 empty engine, and a twiddle write and a dropped 3,000-sample transform in test
 mode.
 
-The sign-off configuration's extra bench runs the sensor and core reset runs
-again with ``tb/memory_monitor.sv`` bound to every SRAM macro model
-(``MONITOR=1 tb/run_bench.sh`` does the same). At the macro pins it checks two
-rules of this document: the
-macros that form one stage word (both 128x64 of stage 4, the three 256x128 of
-stage 7) share one chip enable in every cycle and, while enabled, one write
+Every run of the testbench also checks the SRAM macros at their pins. The
+bench defines ``MACRO_CHECKS``, and each of the project's SRAM macro models then
+holds the monitor of ``tb/memory_monitor.sv``; the testbench tells it, through
+a package and not through the design's hierarchy, when the core reset was
+first applied and what ``scan_mode`` is. It checks two rules of this document:
+the macros that form one stage word (both 128x64 of stage 4, the three 256x128
+of stage 7) share one chip enable in every cycle and, while enabled, one write
 enable and address; and ``scan_mode`` holds every SRAM chip enable low. It finds
 the macros by instance path, which holds the same names in the RTL and in the
 flattened netlists, fails if it does not find all twenty, and judges from the

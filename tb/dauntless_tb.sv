@@ -337,6 +337,11 @@ module dauntless_tb;
 
   always @(posedge presetn) preset_release_edges = 0;
 
+  // Tell the SRAM macro models' use checks (tb/memory_monitor.sv) when the core
+  // reset was applied and what scan_mode is
+  always @(negedge rst_n) dft_memory_monitor_pkg::core_reset_seen = 1'b1;
+  always @(scan_mode) dft_memory_monitor_pkg::scan_mode = scan_mode;
+
   always @(posedge pclk) begin
     if (!presetn && apb_pready) report_error("apb_pready high while presetn is low");
     if (!presetn && sensor_alarm) report_error("sensor_alarm high while presetn is low");

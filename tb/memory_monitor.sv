@@ -1,7 +1,9 @@
 // SRAM macro use monitor
 //
-// Bound to every SRAM macro model of the top-level testbench, it checks two
-// rules of the specification at the macro pins:
+// Each SRAM macro model of the top-level testbench (tb/models/fakeram*.v)
+// instantiates this monitor when the bench defines MACRO_CHECKS, as design.json
+// does for the top-level bench. It checks two rules of the specification at the
+// macro pins:
 //
 // * The macros that form one stage word are accessed as one word (Stages and
 //   delay lines: four samples to a word in stage 4 over both 128x64 macros,
@@ -11,20 +13,39 @@
 //
 // It finds each macro by its instance path, which holds the same names in the
 // RTL and in a flattened netlist, and fails if it does not find all twenty
-// macros. It judges from the first core reset on, because the flip-flops
-// before it hold random values.
+// macros. The testbench tells it, through the package below, when the core
+// reset was first applied and what scan_mode is, so that no part of it reaches
+// into the design from outside. It judges from the second rising clock edge
+// after the first core reset, because until the first edge in reset clears
+// them the flip-flops before it hold random values.
+//
+// It samples the pins at rising edges only, where they hold what the macro
+// takes, since a falling-edge process in every macro made the runs a fifth
+// slower. The macros of a word share one clock, so each keeps its pins of the
+// last two edges in two slots by edge parity, and the first macro compares the
+// slot of the previous edge, which no macro is writing in the current one.
+//
+// The sign-off configuration lists this file with each SRAM macro model as
+// well, so a guard keeps a second reading of it empty.
+
+`ifndef DFT_MEMORY_MONITOR_SV
+`define DFT_MEMORY_MONITOR_SV
 
 package dft_memory_monitor_pkg;
 
   localparam int MACRO_COUNT = 20;
 
-  // Pins of the word macros at the last falling clock edge: [group][macro],
+  // Set by the testbench: the core reset has been applied, and its scan_mode drive
+  bit          core_reset_seen = 1'b0;
+  logic        scan_mode = 1'b0;
+
+  // Pins of the word macros at the last two rising edges: [group][macro][parity],
   // group 0 is stage 4 with two macros, group 1 is stage 7 with three
   int unsigned bound = 0;
   bit          word_bound [2][3];
-  logic        word_ce [2][3];
-  logic        word_we [2][3];
-  logic [7:0]  word_addr [2][3];
+  logic        word_ce [2][3][2];
+  logic        word_we [2][3][2];
+  logic [7:0]  word_addr [2][3][2];
 
   function automatic bit holds(input string text, input string part);
     for (int start = 0; start + part.len() <= text.len(); start++) begin
@@ -50,11 +71,12 @@ module dft_memory_monitor #(
 
   localparam int GROUP_MACROS [2] = '{2, 3};
 
-  string path;
-  int    group;
-  int    macro;
-  bit    judging = 1'b0;
-  bit    counted = 1'b0;
+  string       path;
+  int          group;
+  int          macro;
+  bit          armed = 1'b0;
+  bit          judging = 1'b0;
+  int unsigned edges = 0;
 
   task automatic fail(input string message);
     $error("memory monitor: %s", message);
@@ -80,67 +102,58 @@ module dft_memory_monitor #(
     end
   end
 
-  // Judge from the first core reset on
-  always @(negedge dauntless_tb.rst_n) begin
-    judging <= 1'b1;
-  end
-
-  always @(negedge clk) begin
+  always @(posedge clk) begin
     if (judging) begin
-      if (!counted) begin
-        counted = 1'b1;
-        if (group == 0 && macro == 0) begin
-          if (bound != MACRO_COUNT) begin
-            fail($sformatf("bound to %0d SRAM macros, not %0d", bound, MACRO_COUNT));
-          end
-          for (int word_group = 0; word_group < 2; word_group++) begin
-            for (int index = 0; index < GROUP_MACROS[word_group]; index++) begin
-              if (!word_bound[word_group][index]) begin
-                fail($sformatf("word macro %0d of stage %0d not found", index, word_group == 0 ? 4 : 7));
-              end
+      if (edges == 0 && group == 0 && macro == 0) begin
+        if (bound != MACRO_COUNT) begin
+          fail($sformatf("bound to %0d SRAM macros, not %0d", bound, MACRO_COUNT));
+        end
+        for (int word_group = 0; word_group < 2; word_group++) begin
+          for (int index = 0; index < GROUP_MACROS[word_group]; index++) begin
+            if (!word_bound[word_group][index]) begin
+              fail($sformatf("word macro %0d of stage %0d not found", index, word_group == 0 ? 4 : 7));
             end
           end
         end
       end
-      if (dauntless_tb.scan_mode === 1'b1 && ce !== 1'b0) begin
+      if (scan_mode === 1'b1 && ce !== 1'b0) begin
         fail($sformatf("chip enable %b with scan_mode high at %s", ce, path));
       end
       if (group >= 0) begin
-        word_ce[group][macro] = ce;
-        word_we[group][macro] = we;
-        word_addr[group][macro] = 8'(addr);
+        word_ce[group][macro][edges % 2] = ce;
+        word_we[group][macro][edges % 2] = we;
+        word_addr[group][macro][edges % 2] = 8'(addr);
+        // The first macro of each word compares the others with itself at the previous edge
+        if (macro == 0 && edges > 0) begin
+          compare(1 - edges % 2);
+        end
       end
+      edges++;
+    end
+    // Judge from the second edge after the first core reset
+    if (armed) begin
+      judging = 1'b1;
+    end
+    if (core_reset_seen) begin
+      armed = 1'b1;
     end
   end
 
-  // The first macro of each word compares the others with itself
-  always @(posedge clk) begin
-    if (judging && counted && group >= 0 && macro == 0) begin
-      for (int index = 1; index < GROUP_MACROS[group]; index++) begin
-        if (word_ce[group][index] !== word_ce[group][0]) begin
-          fail($sformatf("stage %0d word macro %0d chip enable %b, macro 0 %b", group == 0 ? 4 : 7,
-                         index, word_ce[group][index], word_ce[group][0]));
-        end
-        if (word_ce[group][0] === 1'b1 && (word_we[group][index] !== word_we[group][0]
-                                           || word_addr[group][index] !== word_addr[group][0])) begin
-          fail($sformatf("stage %0d word macro %0d write enable %b address %0d, macro 0 %b %0d",
-                         group == 0 ? 4 : 7, index, word_we[group][index], word_addr[group][index],
-                         word_we[group][0], word_addr[group][0]));
-        end
+  task automatic compare(input int slot);
+    for (int index = 1; index < GROUP_MACROS[group]; index++) begin
+      if (word_ce[group][index][slot] !== word_ce[group][0][slot]) begin
+        fail($sformatf("stage %0d word macro %0d chip enable %b, macro 0 %b", group == 0 ? 4 : 7,
+                       index, word_ce[group][index][slot], word_ce[group][0][slot]));
+      end
+      if (word_ce[group][0][slot] === 1'b1 && (word_we[group][index][slot] !== word_we[group][0][slot]
+                                               || word_addr[group][index][slot] !== word_addr[group][0][slot])) begin
+        fail($sformatf("stage %0d word macro %0d write enable %b address %0d, macro 0 %b %0d",
+                       group == 0 ? 4 : 7, index, word_we[group][index][slot], word_addr[group][index][slot],
+                       word_we[group][0][slot], word_addr[group][0][slot]));
       end
     end
-  end
+  endtask
 
 endmodule
 
-bind fakeram7_128x64 dft_memory_monitor #(.ADDR_W(7)) u_memory_monitor (
-  .clk(clk), .ce(ce_in), .we(we_in), .addr(addr_in)
-);
-
-bind fakeram_256x128 dft_memory_monitor #(.ADDR_W(8)) u_memory_monitor (
-  .clk(clk), .ce(ce_in), .we(we_in), .addr(addr_in)
-);
-
-bind fakeram_256x64 dft_memory_monitor #(.ADDR_W(8)) u_memory_monitor (
-  .clk(clk), .ce(ce_in), .we(we_in), .addr(addr_in)
-);
+`endif

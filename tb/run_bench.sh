@@ -5,11 +5,7 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
-# MONITOR=1 binds the SRAM macro monitor, as the sign-off configuration's extra
-# bench does, and builds in a folder of its own
 build=build/bench
-monitor=${MONITOR:-0}
-[ "$monitor" = 1 ] && build=build/bench_monitor
 mkdir -p "$build/logs"
 
 # Read the design and bench description
@@ -39,10 +35,6 @@ print(f"timescale={shlex.quote(bench.get('timescale') or '1ns/1ps')}")
 print(f"period_ns={design['clocks'][0]['period_ns']}")
 EOF
 )"
-
-if [ "$monitor" = 1 ]; then
-  sources+=(tb/memory_monitor.sv)
-fi
 
 # Arguments starting with + are runs of their own, others pick runs by name
 if [ $# -gt 0 ]; then

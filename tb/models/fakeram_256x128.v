@@ -41,4 +41,11 @@ module fakeram_256x128 (
     end
   end
 
+`ifdef MACRO_CHECKS
+  // Use checks of the top-level bench (tb/memory_monitor.sv)
+  dft_memory_monitor #(.ADDR_W(8)) u_memory_monitor (
+    .clk(clk), .ce(ce_in), .we(we_in), .addr(addr_in)
+  );
+`endif
+
 endmodule
