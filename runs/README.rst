@@ -40,8 +40,10 @@ replaced machine, with the same inputs as 1056fc2; each gave the same layout.
 Whole sign-off runs: 2026-12-21-first-signoff.rst (layout of ed83cd2),
 2026-12-21-second-signoff.rst and 2026-12-22-third-signoff.rst (both on the
 layout of 1056fc2), 2026-12-22-fourth-signoff.rst (on the same layout,
-rebuilt at 2bb9f4c) and 2026-12-22-fifth-signoff.rst (rebuilt again at
-f2207ed; the first ``SIGNOFF PASS``). Records of runs that judge no layout:
+rebuilt at 2bb9f4c), 2026-12-22-fifth-signoff.rst (rebuilt again at
+f2207ed; the first ``SIGNOFF PASS``) and 2026-12-22-sixth-signoff.rst (the
+same layout at cb3b2f7, with the faster bench, and the bench checks of b5f9784,
+which moves the SRAM use checks into the main bench). Records of runs that judge no layout:
 2026-12-22-mutant-survivors.rst (the third attempt at the five mutants that
 sign-off's check leaves alive), 2026-12-22-review-draws.rst (mutants and DRC
 windows drawn with other seeds) and 2026-12-22-memory-monitor.rst (the SRAM
