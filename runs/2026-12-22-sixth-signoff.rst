@@ -122,6 +122,14 @@ cycles), crossings, grid, DRC (0 violations on the 198 windows drawn),
 LVS, power, drop, electrical limits, slack, corners, clocks, routing and the
 rest gave the fifth run's results.
 
+Hand-off views
+--------------
+
+``make views`` ran on this machine before the whole run, from the routed
+database of the fifth run's layout, and wrote build/views/dauntless.lef and the
+slow and fast timing models without an error. Sign-off does not judge them,
+and they were not read further.
+
 Landing checks
 --------------
 
