@@ -235,7 +235,9 @@ has acknowledged the reset, so the table holds its defaults before the first
 beat. When ``rst_n`` has been low for at least four ``pclk`` periods,
 ``s_axis_tready`` rises within 8 cycles of release if ``ENABLE`` is 1. A shorter
 reset is still seen, and input then waits for the acknowledge. A beat offered in the first cycle after release waits for it
-and is taken as the first beat of a transform.
+and is taken as the first beat of a transform. What the engine does after
+release, and in which cycles, depends on the inputs since release and on the
+phase of ``pclk`` against ``clk``, not on what it did before the reset.
 
 ``presetn`` alone clears the registers of the APB domain except the size table:
 ``ENABLE`` becomes 0, so the engine finishes the transform that it is accepting

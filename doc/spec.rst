@@ -175,6 +175,10 @@ a word that two blocks share from being read by one stream before the other has
 written it. A held frame's first block comes from memory, so an SRAM stage holds
 a frame either not at all or by at least three words' worth of slots.
 
+An SRAM's chip enable is high only in a cycle that reads or writes data of a
+transform, or takes a twiddle write from APB. An engine that holds no transform
+and a core in reset read no SRAM.
+
 .. include:: tables/stage_memory.rst
 
 Each stage keeps the plans of the frames that have not yet reached it in a plan
@@ -284,7 +288,10 @@ pclk   4.0 ns     120 ps setup, 8 ps hold  APB, register file, sensor, ``sensor_
 The clocks are asynchronous. Each reset asserts at once through a synchronizer
 with asynchronous assertion and synchronous release. Every other flip-flop has a
 synchronous reset or none, because no ASAP7 scan flip-flop has an asynchronous
-reset. Signals cross between the domains as follows.
+reset. The core reset clears every register that sets the timing of the pipe,
+so the cycles of the engine after release depend on the inputs since release
+and on the phase of pclk against clk, and not on what it did before the reset.
+Signals cross between the domains as follows.
 
 ==============================  ==========  ======================================================
 Signal                          Direction   Scheme
@@ -383,16 +390,23 @@ every size from an empty engine, the held-frame sequences, each reset alone in
 mid-traffic, long back-pressure, malformed transforms, the register and load
 rules, the sensor and its alarm timing, short bursts at one beat a cycle into an
 empty engine, and a twiddle write and a dropped 3,000-sample transform in test
-mode.
+mode. The core reset run also sends one transform after each of two resets whose
+lengths differ by nine cycles, both starting and ending at the same phase of
+pclk against clk, and checks that its first input beat and its first and last
+output beats come in the same cycles after release.
 
 Every run of the testbench also checks the SRAM macros at their pins. The
 bench defines ``MACRO_CHECKS``, and each of the project's SRAM macro models then
 holds the monitor of ``tb/memory_monitor.sv``; the testbench tells it, through
 a package and not through the design's hierarchy, when the core reset was
-first applied and what ``scan_mode`` is. It checks two rules of this document:
-the macros that form one stage word (both 128x64 of stage 4, the three 256x128
-of stage 7) share one chip enable in every cycle and, while enabled, one write
-enable and address; and ``scan_mode`` holds every SRAM chip enable low. It finds
+first applied, what ``scan_mode`` is and when the engine is idle. It checks
+three rules of this document: the macros that form one stage word (both 128x64
+of stage 4, the three 256x128 of stage 7) share one chip enable in every cycle
+and, while enabled, one write enable and address; ``scan_mode`` holds every SRAM
+chip enable low; and an idle engine reads no SRAM. The bench takes the engine
+as idle after 16 cycles with no transform to offer, on offer, held in the
+engine or owed at the output, and no beat on either stream port; a chip enable
+is then high only with its write enable, which is a twiddle write. It finds
 the macros by instance path, which holds the same names in the RTL and in the
 flattened netlists, fails if it does not find all twenty, and judges from the
 first core reset on. The figures of accesses per word period in the stage

@@ -11,6 +11,10 @@ module dauntless_tb;
   localparam int HOLD_MARGIN = 232;
   localparam int RELEASE_LIMIT = 8;
   localparam int SNAPSHOT_AGE = 16;
+  // Cycles with nothing to offer, held or owed before the SRAM use checks take the engine as idle
+  localparam int IDLE_SETTLE = 16;
+  // Core reset length of the first of the two resets that must give the same cycles
+  localparam int RESET_CYCLES = 54;
   localparam logic [31:0] ID_VALUE = 32'h4446_5401;
 
   // Register map
@@ -232,6 +236,7 @@ module dauntless_tb;
   int frames_checked = 0;
   int latency_checked = 0;
   int preset_release_edges = 2;
+  int quiet_cycles = 0;
 
   // Errors and verdict
   function automatic void report_error(string message);
@@ -570,7 +575,17 @@ module dauntless_tb;
     track_sink();
     observe_output();
     drive_sink();
+    track_idle();
   end
+
+  // Tell the SRAM use checks when the engine is idle: no transform to offer, on
+  // offer, held or owed, and no beat on either port, for IDLE_SETTLE cycles
+  function automatic void track_idle();
+    if (send_queue.size() > 0 || source_serial >= 0 || s_axis_tvalid || output_queue.size() > 0 || held > 0
+        || m_axis_tvalid) quiet_cycles = 0;
+    else if (quiet_cycles < IDLE_SETTLE) quiet_cycles++;
+    dft_memory_monitor_pkg::engine_idle = quiet_cycles >= IDLE_SETTLE;
+  endfunction
 
   // Core reset, as the interface defines its effect
   function automatic void forget_engine();
@@ -993,6 +1008,8 @@ module dauntless_tb;
 
   // Core reset alone in mid-traffic
   task automatic test_core_reset();
+    longint release_cycle;
+    longint after_release [2][3];
     int plan_index;
     int pair;
     int serial;
@@ -1106,6 +1123,39 @@ module dauntless_tb;
     void'(send(low_case(9)));
     wait_idle();
     check_counters("after the second rst_n");
+
+    // The same transform after two resets whose lengths differ by nine cycles,
+    // so that every register of the core domain that a reset leaves to run on
+    // sits one cycle out between them. Both resets start and end at the same
+    // phase of pclk against clk (nine clk periods are two pclk periods), and the
+    // beat is offered from the first cycle after release, so the interface's
+    // reset, which clears the core domain, gives the same cycles in both.
+    $display("[%0t] the same transform after resets of %0d and %0d cycles", $realtime, RESET_CYCLES, RESET_CYCLES + 9);
+    for (int trial = 0; trial < 2; trial++) begin
+      while (cycle % 18 != 0) @(posedge clk);
+      #(CLK_PERIOD * 0.3);
+      rst_n = 1'b0;
+      forget_engine();
+      serial = send(qpsk_case(9));
+      wait_clk(RESET_CYCLES + 9 * trial);
+      #(CLK_PERIOD * 0.3);
+      rst_n = 1'b1;
+      release_cycle = cycle;
+      while (!frame_accepted[serial]) @(posedge clk);
+      while (output_queue.size() > 0) @(posedge clk);
+      after_release[trial][0] = frame_in_first[serial] - release_cycle;
+      after_release[trial][1] = out_first_take - release_cycle;
+      after_release[trial][2] = last_take - release_cycle;
+      $display("  reset of %0d cycles: first beat in, first and last beat out %0d, %0d and %0d cycles after release",
+               RESET_CYCLES + 9 * trial, after_release[trial][0], after_release[trial][1], after_release[trial][2]);
+      wait_idle();
+    end
+    if (after_release[0][0] != after_release[1][0] || after_release[0][1] != after_release[1][1]
+        || after_release[0][2] != after_release[1][2])
+      report_error($sformatf("the same transform after resets of %0d and %0d cycles came %0d, %0d, %0d and %0d, %0d, %0d cycles after release",
+                             RESET_CYCLES, RESET_CYCLES + 9, after_release[0][0], after_release[0][1], after_release[0][2],
+                             after_release[1][0], after_release[1][1], after_release[1][2]));
+    check_counters("after the resets of two lengths");
   endtask
 
   // APB reset alone in mid-traffic

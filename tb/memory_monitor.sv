@@ -10,6 +10,9 @@
 //   twelve in stage 7 over its three 256x128 macros). In every cycle they
 //   share one chip enable and, while enabled, one write enable and address.
 // * scan_mode holds every SRAM chip enable low (Clocks, resets and modes).
+// * An idle engine reads no SRAM (Stages and delay lines): once it has held no
+//   transform for a while, a chip enable is high only for a write, which is a
+//   twiddle write from APB.
 //
 // It finds each macro by its instance path, which holds the same names in the
 // RTL and in a flattened netlist, and fails if it does not find all twenty
@@ -35,9 +38,12 @@ package dft_memory_monitor_pkg;
 
   localparam int MACRO_COUNT = 20;
 
-  // Set by the testbench: the core reset has been applied, and its scan_mode drive
+  // Set by the testbench: the core reset has been applied, its scan_mode drive,
+  // and whether the engine is idle: no beat to offer, offered, held or owed for
+  // the settling time of the bench
   bit          core_reset_seen = 1'b0;
   logic        scan_mode = 1'b0;
+  bit          engine_idle = 1'b0;
 
   // Pins of the word macros at the last two rising edges: [group][macro][parity],
   // group 0 is stage 4 with two macros, group 1 is stage 7 with three
@@ -118,6 +124,9 @@ module dft_memory_monitor #(
       end
       if (scan_mode === 1'b1 && ce !== 1'b0) begin
         fail($sformatf("chip enable %b with scan_mode high at %s", ce, path));
+      end
+      if (engine_idle && ce !== 1'b0 && we !== 1'b1) begin
+        fail($sformatf("read (chip enable %b, write enable %b) with the engine idle at %s", ce, we, path));
       end
       if (group >= 0) begin
         word_ce[group][macro][edges % 2] = ce;
