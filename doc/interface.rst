@@ -244,7 +244,8 @@ phase of ``pclk`` against ``clk``, not on what it did before the reset.
 and then stops taking input, while the transforms that it holds complete
 normally. ``apb_pready`` is low from the moment ``presetn`` falls until two
 ``pclk`` edges after it rises, so an access in the first cycle after release
-waits and then completes normally. The sensor controls clear and
+waits and then completes normally, at the fourth rising edge of ``pclk`` after
+``presetn`` rises. The sensor controls clear and
 ``sensor_alarm`` is low at once. Reads of ``STATUS`` and the counters wait for
 the first snapshot after release, and events up to that snapshot are counted
 but set no sticky bit.
@@ -275,7 +276,10 @@ flip-flops off the chains.
 
 Beats offered in test mode are accepted and checked as in functional mode, but
 the held ring SRAMs store none of their samples, so a transform sent in test
-mode has no defined output.
+mode has no defined output. A transform that is in the engine when
+``scan_mode`` rises has no defined output either, since the stages' SRAMs are
+held too: apply ``rst_n`` after leaving test mode before sending transforms
+again.
 
 Table and twiddle writes are not meant for test mode. A twiddle write there
 changes no twiddle table, because the SRAMs are held, but a write of word 0

@@ -390,7 +390,15 @@ every size from an empty engine, the held-frame sequences, each reset alone in
 mid-traffic, long back-pressure, malformed transforms, the register and load
 rules, the sensor and its alarm timing, short bursts at one beat a cycle into an
 empty engine, and a twiddle write and a dropped 3,000-sample transform in test
-mode. The core reset run also sends one transform after each of two resets whose
+mode, and test mode entered while a 1,944-point transform is in the stages. The
+back-pressure run ends with 1,500 and 3,000 points, radix 5 in stage 1, under a
+sink slower than the output rate, which stops the pipe again and again, also
+between a butterfly and its write. The register run commits to every table
+entry a legal plan whose N, radices, shifts and gain all differ from the
+entry's default where the rules allow it. The APB reset run checks that an
+access offered in the first cycle after ``presetn`` rises completes at the
+fourth ``pclk`` edge.
+The core reset run also sends one transform after each of two resets whose
 lengths differ by nine cycles, both starting and ending at the same phase of
 pclk against clk, and checks that its first input beat and its first and last
 output beats come in the same cycles after release.

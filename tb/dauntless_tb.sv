@@ -15,6 +15,10 @@ module dauntless_tb;
   localparam int IDLE_SETTLE = 16;
   // Core reset length of the first of the two resets that must give the same cycles
   localparam int RESET_CYCLES = 54;
+  // pclk edge after the rise of presetn at which an access offered in the first cycle completes
+  localparam int PRESET_ACCESS_EDGES = 4;
+  // clk cycles from the last input beat of the transform that test mode enters, into its read
+  localparam int SCAN_ENTRY_CYCLES = 600;
   localparam logic [31:0] ID_VALUE = 32'h4446_5401;
 
   // Register map
@@ -73,6 +77,7 @@ module dauntless_tb;
   localparam int SINK_READY = 0;
   localparam int SINK_STOPPED = 1;
   localparam int SINK_IRREGULAR = 2;
+  localparam int SINK_SLOW = 3;
 
   // Setup fields written by the vector generator
   localparam int SETUP_CASE_COUNT = 0;
@@ -237,6 +242,7 @@ module dauntless_tb;
   int latency_checked = 0;
   int preset_release_edges = 2;
   int quiet_cycles = 0;
+  bit outputs_unchecked = 1'b0;
 
   // Errors and verdict
   function automatic void report_error(string message);
@@ -486,6 +492,12 @@ module dauntless_tb;
     logic [15:0] expected_user;
     real rate;
 
+    // Outputs that the interface leaves undefined, after test mode in mid-transform
+    if (outputs_unchecked) begin
+      hold_valid = 1'b0;
+      return;
+    end
+
     // A waiting beat must stay
     if (hold_valid && rst_n) begin
       if (!m_axis_tvalid) report_error("m_axis_tvalid fell while the beat waited for m_axis_tready");
@@ -562,6 +574,7 @@ module dauntless_tb;
     case (sink_mode)
       SINK_STOPPED: m_axis_tready <= 1'b0;
       SINK_IRREGULAR: m_axis_tready <= sink_lfsr[0] | sink_lfsr[5];
+      SINK_SLOW: m_axis_tready <= sink_lfsr[0] & (sink_lfsr[5] | sink_lfsr[9]);
       default: m_axis_tready <= 1'b1;
     endcase
   endfunction
@@ -1231,7 +1244,10 @@ module dauntless_tb;
     wait_pclk(6);
     #1.0;
     read_after_preset(REG_SENSOR_CTRL, read_data, slave_error, edges);
-    if (edges < 3) report_error("access in the first cycle after presetn completed without waiting");
+    $display("  SENSOR_CTRL read after %0d pclk edges", edges);
+    if (edges != PRESET_ACCESS_EDGES)
+      report_error($sformatf("access in the first cycle after presetn completed at pclk edge %0d, not %0d",
+                             edges, PRESET_ACCESS_EDGES));
     if (slave_error || read_data !== 32'h0)
       report_error($sformatf("first read after presetn returned %08h PSLVERR %0b", read_data, slave_error));
     wait_pclk(20);
@@ -1360,6 +1376,14 @@ module dauntless_tb;
     $display("[%0t] irregular sink over stage 7 radices 1 to 4", $realtime);
     sink_mode = SINK_IRREGULAR;
     for (int count = 0; count < 8; count++) void'(send(count % 2 == 0 ? qpsk_case(mixed[count]) : low_case(mixed[count])));
+    wait_idle();
+    // A sink slower than the output rate stops the pipe again and again, at every
+    // point of a butterfly: 1,500 and 3,000 points take radix 5 in stage 1, whose
+    // results wait in a register when the pipe stops between a butterfly and its write
+    $display("[%0t] slow sink over radix 5 in stage 1 (1,500 and 3,000 points)", $realtime);
+    sink_mode = SINK_SLOW;
+    void'(send(qpsk_case(36)));
+    void'(send(low_case(50)));
     wait_idle();
     sink_mode = SINK_READY;
     check_counters("back-pressure");
@@ -1718,6 +1742,7 @@ module dauntless_tb;
 
   task automatic test_sensor();
     int pair;
+    int serial;
     pair = int'(setup_words[SETUP_TWIDDLE_PAIR]);
     sensor_env_pkg::temperature_code = 10'h2A7;
     sensor_env_pkg::droop = 1'b0;
@@ -1800,6 +1825,31 @@ module dauntless_tb;
     void'(send(qpsk_case(case_index(int'(setup_words[SETUP_TWIDDLE_CASE])))));
     wait_idle();
     check_counters("after scan_mode");
+
+    // Enter test mode while a transform is in the stages
+    // Its input is whole and its read has started, so every stage is working on it.
+    // Test mode must hold the chip enables of all twenty SRAMs low (the SRAM use
+    // checks), and the interface defines no result for the transform, so its
+    // output is not compared and rst_n clears the engine afterwards.
+    $display("[%0t] scan_mode while a 1,944-point transform is in the stages", $realtime);
+    serial = send(qpsk_case(42));
+    while (!frame_accepted[serial] || source_serial == serial) @(posedge clk);
+    wait_clk(SCAN_ENTRY_CYCLES);
+    outputs_unchecked = 1'b1;
+    #(CLK_PERIOD * 0.3);
+    scan_mode = 1'b1;
+    wait_clk(400);
+    #(CLK_PERIOD * 0.3);
+    scan_mode = 1'b0;
+    between_clk_edges();
+    rst_n = 1'b0;
+    forget_engine();
+    wait_pclk(6);
+    release_core_reset();
+    outputs_unchecked = 1'b0;
+    void'(send(qpsk_case(42)));
+    wait_idle();
+    check_counters("after scan_mode in mid-transform");
 
     // The APB reset clears the controls and the alarm at once
     $display("[%0t] presetn with droop", $realtime);

@@ -284,14 +284,21 @@ def early_saturation_cases():
 
 
 def commit_patterns(table):
-    """A legal entry for every size index that differs from the default in every field it can."""
+    """A legal entry for every size index that differs from the default in every field it can.
+
+    N becomes the table's size whose bits differ most from the entry's own, so
+    that each stored bit of N takes both values between the default and the
+    pattern wherever the legal sizes allow it.
+    """
     patterns = []
+    sizes = [entry["n"] for entry in table]
     for entry in table:
-        plans = [plan for plan in plan_rules.legal_plans(entry["n"]) if list(plan) != entry["radices"]]
+        n = max(sizes, key=lambda size: (bin(size ^ entry["n"]).count("1"), -sizes.index(size)))
+        plans = [plan for plan in plan_rules.legal_plans(n) if list(plan) != entry["radices"]]
         radices = list(entry["radices"])
         if plans:
             radices = list(max(plans, key=lambda plan: sum(old != new for old, new in zip(entry["radices"], plan))))
-        pattern = dict(n=entry["n"], k=7 - entry["k"], radices=radices,
+        pattern = dict(n=n, k=7 - entry["k"], radices=radices,
                        shifts=[plan_rules.SHIFT_MAX - shift for shift in entry["shifts"]],
                        gain=~entry["gain"] & 0xFFFF)
         if plan_rules.check_plan(pattern["n"], pattern["radices"], pattern["shifts"]) is not None:
