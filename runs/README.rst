@@ -43,7 +43,9 @@ layout of 1056fc2), 2026-12-22-fourth-signoff.rst (on the same layout,
 rebuilt at 2bb9f4c), 2026-12-22-fifth-signoff.rst (rebuilt again at
 f2207ed; the first ``SIGNOFF PASS``) and 2026-12-22-sixth-signoff.rst (the
 same layout at cb3b2f7, with the faster bench, and the bench checks of b5f9784,
-which moves the SRAM use checks into the main bench). Records of runs that judge no layout:
+which moves the SRAM use checks into the main bench) and
+2026-12-23-seventh-signoff.rst (the same layout at cd6da76, with that bench,
+and the bench checks of 91c3480 and b6b780f). Records of runs that judge no layout:
 2026-12-22-mutant-survivors.rst (the third attempt at the five mutants that
 sign-off's check leaves alive), 2026-12-22-review-draws.rst (mutants and DRC
 windows drawn with other seeds) and 2026-12-22-memory-monitor.rst (the SRAM

@@ -11,7 +11,7 @@ dauntless,exceptions,20
 dauntless,hold_slack_ns,0.009907
 dauntless,max_delays_ns,14.8889
 dauntless,period_ns,0.8889
-dauntless,power_mw,151.488
+dauntless,power_mw,151.48
 dauntless,setup_slack_ns,0.027069
 dauntless,synth_cells,153135
 dauntless,timed_endpoints,176780

@@ -17,18 +17,19 @@ The RTL was frozen at commit cc744aa and changed once after that, in commit
 freeze"). Layout figures come from the layout of commit 1056fc2 (outline
 379.3 x 252.72 µm), built by `make gds` and rebuilt from an empty build folder
 at commits 2bb9f4c and f2207ed with the same result. The sign-off figures come
-from the sixth whole sign-off run, at commit cb3b2f7 on that layout, which gave
-`SIGNOFF PASS` (runs/2026-12-22-sixth-signoff.rst, figures in
-runs/signoff.csv, equal to the fifth run's). Commit b5f9784 changed only the
-bench after it, and sign-off's design, bench, coverage, gate-level and mutants
-checks passed on it. `MANTISSA_W` is 14.
+from the seventh whole sign-off run, at commit cd6da76 on that layout, which
+gave `SIGNOFF PASS` (runs/2026-12-23-seventh-signoff.rst, figures in
+runs/signoff.csv, equal to the fifth and sixth runs'). Commits 91c3480 and
+b6b780f changed only the bench, its generated table patterns and the documents
+after it, and sign-off's design, bench, coverage and mutants checks passed on
+them. `MANTISSA_W` is 14.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
 | Clock, setup at SS 0.63 V 100 C, 5% derate | 888.9 ps, slack ≥ 0 | +27.1 ps in sign-off (+17.2 ps in the flow), TNS 0; both modes pass at every corner | `make gds`, sign-off `slack`, `corners` |
 | Hold at SS, TT and FF | slack ≥ 0 | +9.9 ps at FF in sign-off (+10.2 ps in the flow) | sign-off `slack` |
 | Throughput | 2.0 cycles a sample | 2.000 | bench `workload`, `out_cycles_per_sample` |
-| Bench run time | under 40 s for all runs | 34.3 s for the nine runs at b5f9784 on a machine nearly idle (33.7 s at cb3b2f7; 38.1 s and 40 s inside sign-off runs that shared the machine) | `tb/run_bench.sh`, sign-off `bench` |
+| Bench run time | under 40 s for all runs | 35.9 s for the nine runs at b6b780f beside one 4-thread check (34.3 s at b5f9784 on a machine nearly idle; 42 s to 50 s inside sign-off runs that shared the machine) | `tb/run_bench.sh`, sign-off `bench` |
 | Input stall, sink ready | ≤ 8 cycles | 0 in the workload, 2 in `review_pairs` | bench `workload`, `review_pairs` |
 | Latency from an empty engine | ≤ 4N + 72 cycles | 4N + 54 (margin 18) | bench `workload`, `latency_margin_cycles` |
 | SQNR, full-scale QPSK, every size | ≥ 50 dB | 54.4 dB at W = 14 (60.2 dB at W = 16) | `model/`, doc/tables/size_table.rst |
@@ -40,22 +41,23 @@ checks passed on it. `MANTISSA_W` is 14.
 | DRC, LVS | clean | DRC: 0 violations on the 198 of 988 windows drawn; 0 on each of ten more draws, 614 windows together (runs/2026-12-22-review-draws.rst). LVS: clean | sign-off `drc`, `lvs` |
 | Signals on M1–M7 | M8/M9 power only | met | `make check_final` |
 | Scan | 16 chains, flushed | 16 chains of 1,918 to 2,696 flops, all flushed, sensor and SRAM enables low in shift | `make scan` |
-| Mutants | 26 of 30 | 26 of 30 by the main bench alone, which is what counts at a release (control 18 of 20) | sign-off `mutants` at b5f9784 (runs/2026-12-22-sixth-signoff.rst) |
+| Mutants | 26 of 30 | 26 of 30 by the main bench alone, which is what counts at a release (control 18 of 20); review draws with seeds 2, 3 and 4 catch 27, 28 and 28 | sign-off `mutants` at b6b780f (runs/2026-12-23-seventh-signoff.rst) |
 | Coverage | 90% lines and branches | 99.8% and 99.0% | sign-off `coverage` |
 
 ## State
 
-Signed off: the sixth whole sign-off run, at commit cb3b2f7, gave
-`SIGNOFF PASS dauntless: 28 passed` (runs/2026-12-22-sixth-signoff.rst). Every
+Signed off: the seventh whole sign-off run, at commit cd6da76, gave
+`SIGNOFF PASS dauntless: 28 passed` (runs/2026-12-23-seventh-signoff.rst). Every
 check that applies passed, among them size, bench, coverage, mutants,
 equivalence, the register compare, crossings, grid, gate-level simulation,
 DRC, LVS, power, static drop, electrical limits, slack, corners, clocks and
 routing. The project's own checks in `make signoff` passed with it: the
 floorplan and scan check, the scan flush of the 16 chains, the four-state
-reset check and the drop at the sensor's pins. Commit b5f9784 then moved the
-SRAM use checks into the main bench; it changes no design file, and the
-checks that read the bench (design, bench, coverage, gate-level simulation and
-mutants) passed on it, each on its own. No whole run has been made at b5f9784.
+reset check and the drop at the sensor's pins. Commits 91c3480 and b6b780f
+then added bench checks; they change no design file, and the checks that read
+the bench passed on them, each on its own: design, bench, coverage and
+mutants on both, gate-level simulation on both. No whole run has been made
+at b6b780f.
 
 Closed: the specification, interface and review (doc/), the bit-true and cycle
 models (model/), the full RTL at full size (rtl/), the self-checking
@@ -65,16 +67,19 @@ SRAM models), and the flow from synthesis to GDS: 16 scan chains stitched by
 place and flushed on the routed netlist, clock trees for `clk` and `pclk`,
 routing on M2 to M7 with no DRC marker, slew and timing repair on extracted
 wires with the test inputs free, fill, the GDS merge and the hand-off views,
-in an outline derived from the routed area. The nine bench runs now take
-34.3 s on a machine nearly idle, within the plan of under 40 s.
+in an outline derived from the routed area. Every bench run also checks that an
+idle engine and a core in reset read no SRAM, and the core reset run checks
+that the cycles after a reset do not depend on what came before it. The slow
+and fast hand-off timing models were read: the fast one holds the fast
+corner's clock-to-output delays.
 
 Open: the four mutants that survive the default draw (1, 7, 10 and 13) keep
 the reasons of runs/2026-12-22-mutant-survivors.rst, which rest on reading and
 port comparison, not on a proof. Review draws with other seeds found gaps in
 the bench, which now have tests (runs/2026-12-22-review-draws.rst,
-runs/2026-12-22-fifth-signoff.rst); draw 2 passes, draw 3 still fails at 25 of
-30. Beside other runs the bench comes close to 40 s (40 s and 44 s were noted
-inside sign-off runs that shared the machine). Also open: the mixed-size
+runs/2026-12-22-fifth-signoff.rst, runs/2026-12-23-seventh-signoff.rst); draws
+2, 3 and 4 now pass, and their survivors are read as invisible at the ports,
+again without a proof. Beside other runs the bench goes over 40 s (42 s to 50 s were noted inside sign-off runs that shared the machine, 55 s in the seventh whole run). Also open: the mixed-size
 latency bound for a burst of more than fourteen 12-point transforms between two
 3,240-point ones, which reaches the limit of sixteen transforms in flight
 (design review row 13). Listed weaknesses: a twiddle write of word 0 in test
