@@ -174,7 +174,7 @@ the same runs took 57.1 s.
 Hand-off views
 --------------
 
-``make views`` writes the slow and the fast timing model each in a session of
+``make views`` writes the slow and the fast timing model each in a tool run of
 its own, with one corner loaded, from the functional constraints without
 ``set_driving_cell``. The models that it wrote on this machine before the
 sixth run (from the fifth run's routed database) were read now. Clock to
