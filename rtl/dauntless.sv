@@ -333,6 +333,15 @@ module dauntless
   logic signed [W-1:0] stream_re [0:STAGES];
   logic signed [W-1:0] stream_im [0:STAGES];
 
+  // Saturation reports of the read-out and the stages
+  logic [STAGES:0]             sat_valid;
+  logic [STAGES:0][ID_W-1:0]   sat_id;
+  logic [STAGES-1:0]           stage_sat_valid;
+  logic [STAGES-1:0][ID_W-1:0] stage_sat_id;
+
+  assign sat_valid[STAGES-1:0] = stage_sat_valid;
+  assign sat_id[STAGES-1:0] = stage_sat_id;
+
   dft_sequencer #(
     .W(W)
   ) u_sequencer (
@@ -372,12 +381,10 @@ module dauntless
     .out_valid    (stream_valid[0]),
     .out_first    (stream_first[0]),
     .out_re       (stream_re[0]),
-    .out_im       (stream_im[0])
+    .out_im       (stream_im[0]),
+    .sat_valid    (sat_valid[STAGES]),
+    .sat_id       (sat_id[STAGES])
   );
-
-  // Stage saturation reports
-  logic [STAGES-1:0]      stage_sat_valid;
-  logic [STAGES-1:0][ID_W-1:0] stage_sat_id;
 
   // Phase steps and block sizes of the plans at the stage FIFO heads
   // Stage 2 has a lookup of its own, because its first sample follows its
@@ -697,7 +704,7 @@ module dauntless
   dft_output #(
     .W          (W),
     .FRAME_IDS  (F_MAX),
-    .SAT_SOURCES(STAGES)
+    .SAT_SOURCES(STAGES + 1)
   ) u_output (
     .clk          (clk),
     .rst_n        (rst_n_sync),
@@ -712,8 +719,8 @@ module dauntless
     .desc_exp     (desc_exp),
     .desc_n       (desc_n),
     .desc_id      (desc_id),
-    .sat_valid    (stage_sat_valid),
-    .sat_id       (stage_sat_id),
+    .sat_valid    (sat_valid),
+    .sat_id       (sat_id),
     .m_axis_tdata (m_axis_tdata),
     .m_axis_tuser (m_axis_tuser),
     .m_axis_tlast (m_axis_tlast),

@@ -47,7 +47,9 @@ module dft_sequencer
   output logic                out_valid,
   output logic                out_first,
   output logic signed [W-1:0] out_re,
-  output logic signed [W-1:0] out_im
+  output logic signed [W-1:0] out_im,
+  output logic                sat_valid,
+  output logic [ID_W-1:0]     sat_id
 );
 
   localparam int RING_SLOTS = 7168;
@@ -436,8 +438,10 @@ module dft_sequencer
   logic                     read_live_first;
   logic [15:0]              frame_gain;
   logic [3:0]               frame_s_norm;
+  logic [ID_W-1:0]          frame_read_id;
   logic                     sample_valid;
   logic                     sample_first;
+  logic [ID_W-1:0]          sample_id;
   logic signed [15:0]       sample_re;
   logic signed [15:0]       sample_im;
 
@@ -456,6 +460,7 @@ module dft_sequencer
     if (commit && read_first) begin
       frame_gain <= read_gain;
       frame_s_norm <= read_s_norm;
+      frame_read_id <= desc_id;
     end
   end
 
@@ -470,6 +475,7 @@ module dft_sequencer
   always_ff @(posedge clk) begin
     if (slot_end) begin
       sample_first <= read_live_first;
+      sample_id <= frame_read_id;
       sample_re <= $signed(ring_data[15:0]) <<< frame_s_norm;
       sample_im <= $signed(ring_data[31:16]) <<< frame_s_norm;
     end
@@ -480,6 +486,7 @@ module dft_sequencer
   // slot holds three short products and the second adds them.
   logic                     product_valid;
   logic                     product_first;
+  logic [ID_W-1:0]          product_id;
   logic signed [21:0]       low_re;
   logic signed [21:0]       low_im;
   logic signed [22:0]       middle_re;
@@ -501,6 +508,7 @@ module dft_sequencer
   always_ff @(posedge clk) begin
     if (product_load) begin
       product_first <= sample_first;
+      product_id <= sample_id;
       low_re <= sample_re * $signed({1'b0, frame_gain[4:0]});
       low_im <= sample_im * $signed({1'b0, frame_gain[4:0]});
       middle_re <= sample_re * $signed({1'b0, frame_gain[10:5]});
@@ -511,8 +519,6 @@ module dft_sequencer
   end
 
   // Round to the mantissa width
-  // The product stays within 2^31 - 2^15 in magnitude, so the rounded value
-  // always fits W bits and needs no clamp.
   localparam logic signed [32:0] ROUND_HALF = 33'sd1 <<< (31 - W);
 
   /* verilator lint_off UNUSEDSIGNAL */
@@ -522,6 +528,19 @@ module dft_sequencer
 
   assign sum_re = (33'(high_re) <<< 11) + (33'(middle_re) <<< 5) + 33'(low_re) + ROUND_HALF;
   assign sum_im = (33'(high_im) <<< 11) + (33'(middle_im) <<< 5) + 33'(low_im) + ROUND_HALF;
+
+  // Clamp to W bits
+  // At W = 14 the rounding can carry a full-scale sample times a gain near
+  // 2^16 past 2^31, which bit 32 then shows.
+  logic                clamp_re;
+  logic                clamp_im;
+  logic signed [W-1:0] value_re;
+  logic signed [W-1:0] value_im;
+
+  assign clamp_re = sum_re[32] ^ sum_re[31];
+  assign clamp_im = sum_im[32] ^ sum_im[31];
+  assign value_re = clamp_re ? {sum_re[32], {(W - 1){~sum_re[32]}}} : sum_re[31:32-W];
+  assign value_im = clamp_im ? {sum_im[32], {(W - 1){~sum_im[32]}}} : sum_im[31:32-W];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -534,8 +553,23 @@ module dft_sequencer
   always_ff @(posedge clk) begin
     if (slot_end) begin
       out_first <= product_first;
-      out_re <= sum_re[31:32-W];
-      out_im <= sum_im[31:32-W];
+      out_re <= value_re;
+      out_im <= value_im;
+    end
+  end
+
+  // Report a clamp to the frame's saturation flag
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sat_valid <= 1'b0;
+    end else begin
+      sat_valid <= slot_end & product_valid & (clamp_re | clamp_im);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (slot_end) begin
+      sat_id <= product_id;
     end
   end
 
