@@ -116,6 +116,8 @@ class Engine:
         self.arriving_count = 0
         self.last_pop_cycle = None
         self.last_pop_frame = None
+        self.beat_waiting = False
+        self.backlog = False
 
         # Records
         self.max_ring = 0
@@ -246,8 +248,14 @@ class Engine:
             self.tready_low_run = 0
 
         # Output handshake
-        if self.fifo and self.fifo[0][2] <= cycle and sink.ready(cycle):
+        # A beat that the sink held back and then takes keeps the limit at
+        # 2 N_max until the engine holds no sample.
+        offered_out = bool(self.fifo) and self.fifo[0][2] <= cycle
+        if offered_out and sink.ready(cycle):
             self.pop()
+            if self.beat_waiting:
+                self.backlog = True
+        self.beat_waiting = offered_out and not sink.ready(cycle)
 
         # Advance the pipe and register the next slot's advance
         if not first_cycle:
@@ -257,11 +265,13 @@ class Engine:
 
         if self.held == 0:
             self.n_max = 0
+            self.backlog = False
         self.max_held = max(self.max_held, self.held)
         self.max_held_over = max(self.max_held_over, self.held - 2 * self.n_max)
         self.max_ring = max(self.max_ring, self.ring_used)
         ring_room = self.ring_used + 2 <= RING_SLOTS
-        self.tready = self.held + 1 <= 2 * self.n_max + self.limit_extra and ring_room
+        limit = 2 * self.n_max + (0 if self.backlog else self.limit_extra)
+        self.tready = self.held + 1 <= limit and ring_room
         self.cycle += 1
 
     def busy(self):

@@ -428,14 +428,13 @@ module dft_input (
 
   // Drop the extra allowance after back-pressure
   // Once the sink has taken a beat that it held back, the limit stays at
-  // 2 N_max until the held samples are down to it, so the backlog drains
-  // instead of staying in the engine.
+  // 2 N_max until the engine holds no sample. Output idles would otherwise
+  // refill the extra allowance, and a transform behind more than 2 N_max
+  // held samples misses the mixed-size latency bound.
   logic backlog;
   logic backlog_next;
-  logic above_base;
 
-  assign above_base = held > {largest_n, 1'b0};
-  assign backlog_next = (backlog | held_beat_done) & above_base;
+  assign backlog_next = (backlog | held_beat_done) & ~no_samples_held;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
