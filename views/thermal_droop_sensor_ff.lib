@@ -1,8 +1,11 @@
 /* Thermal and droop sensor, fast corner */
 
-/* The stated interface timing holds at every corner, so the arcs are the
-   same in all three views. Leakage is left out because the IR analysis adds
-   the sensor's 0.4 mW by itself. */
+/* The outputs change 0 ns after the CLK edge in this view. The interface
+   states only that they are valid 0.300 ns after the edge, not how long they
+   hold, so hold at the fast corner takes the earliest change. Setup on these
+   outputs is met at the slow and typical corners with 0.300 ns. The input
+   checks are the same in all three views. Leakage is left out because the IR
+   analysis adds the sensor's 0.4 mW by itself. */
 
 library (thermal_droop_sensor_ff) {
   technology (cmos);
@@ -136,10 +139,10 @@ library (thermal_droop_sensor_ff) {
         timing_type : rising_edge;
         timing_sense : non_unate;
         cell_rise (scalar) {
-          values ("0.300");
+          values ("0.000");
         }
         cell_fall (scalar) {
-          values ("0.300");
+          values ("0.000");
         }
         rise_transition (scalar) {
           values ("0.040");
@@ -160,10 +163,10 @@ library (thermal_droop_sensor_ff) {
         timing_type : rising_edge;
         timing_sense : non_unate;
         cell_rise (scalar) {
-          values ("0.300");
+          values ("0.000");
         }
         cell_fall (scalar) {
-          values ("0.300");
+          values ("0.000");
         }
         rise_transition (scalar) {
           values ("0.040");
@@ -184,10 +187,10 @@ library (thermal_droop_sensor_ff) {
         timing_type : rising_edge;
         timing_sense : non_unate;
         cell_rise (scalar) {
-          values ("0.300");
+          values ("0.000");
         }
         cell_fall (scalar) {
-          values ("0.300");
+          values ("0.000");
         }
         rise_transition (scalar) {
           values ("0.040");

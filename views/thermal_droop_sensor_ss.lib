@@ -1,8 +1,9 @@
 /* Thermal and droop sensor, slow corner */
 
-/* The stated interface timing holds at every corner, so the arcs are the
-   same in all three views. Leakage is left out because the IR analysis adds
-   the sensor's 0.4 mW by itself. */
+/* The outputs are valid 0.300 ns after the CLK edge, the latest time that
+   the interface states, which this view gives for setup. The fast view gives
+   0 ns for hold. Leakage is left out because the IR analysis adds the
+   sensor's 0.4 mW by itself. */
 
 library (thermal_droop_sensor_ss) {
   technology (cmos);
