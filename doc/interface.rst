@@ -60,14 +60,15 @@ is N = 3,240.
 
 The source may offer a beat in every cycle. ``s_axis_tready`` is a register. It
 is low in reset, while the engine is disabled between transforms, and while the
-samples held in the engine (accepted but not yet taken by the sink) reach
-2·N\ :sub:`max` + 232, where N\ :sub:`max` is the largest N accepted since the
-engine last held no sample. Once the sink takes a beat that it had held back
-(``m_axis_tvalid`` high and ``m_axis_tready`` low in the cycle before), the
-limit is 2·N\ :sub:`max` instead, until the engine has drained to it, so a
-backlog built under back-pressure does not stay in the engine. When the source offers a
-beat every two cycles and the sink is always ready, ``s_axis_tready`` is never
-low for more than 8 cycles in a row.
+samples held in the engine (accepted but not yet taken by the sink; the beats of
+a dropped transform are not held) reach 2·N\ :sub:`max` + 232, where
+N\ :sub:`max` is the largest N accepted since the engine last held no sample.
+Once the sink takes a beat that it had held back (``m_axis_tvalid`` high and
+``m_axis_tready`` low in the cycle before), the limit is 2·N\ :sub:`max`
+instead, until the engine has drained to it, so a backlog built under
+back-pressure does not stay in the engine. When the source offers each beat two
+cycles after the previous one was accepted and the sink is always ready,
+``s_axis_tready`` is never low for more than 8 cycles in a row.
 
 These transforms are dropped. Their beats are accepted and discarded up to and
 including the beat with ``s_axis_tlast``, and nothing is sent for them on the
@@ -100,7 +101,8 @@ Latency
 
 Latency counts from the cycle in which the first beat of a transform is accepted
 to the cycle in which its first output beat is first valid, with the source
-offering a beat every two cycles and the sink always ready.
+offering each beat two cycles after the previous one was accepted and the sink
+always ready.
 
 * A transform that enters an empty engine, and every transform of a run of one
   size that starts from an empty engine, has a latency of at most 4N + 72 cycles.
@@ -133,7 +135,7 @@ Offset  Name                 Access  Contents
 0x008   ``STATUS``           RO/W1C  See below
 0x00C   ``SAT_COUNT``        RO      [15:0] transforms with at least one saturation
 0x010   ``ERR_COUNT``        RO      [15:0] length errors, [31:16] size errors
-0x014   ``FRAME_COUNT``      RO      Transforms completed on the output
+0x014   ``FRAME_COUNT``      RO      [31:0] transforms completed on the output
 0x018   ``SENSOR_CTRL``      RW      See below, reset 0
 0x01C   ``SENSOR_STATUS``    RO      See below
 0x020   ``PLAN_NK``          RW      Staging: [11:0] N, [18:16] K
@@ -146,24 +148,26 @@ Offset  Name                 Access  Contents
 
 The staging registers reset to 0. The table entries reset to the defaults of the
 specification's size table and read back in the staging layout at offsets 0, 4
-and 8 of each 16-byte entry.
+and 8 of each 16-byte entry. Offset 12 of each entry and the entries from 53 up
+are not listed.
 
 ``STATUS`` fields:
 
-===  ================  ======  =====  ===========================================
+===  ================  ======  =====  ======================================================
 Bit  Name              Access  Reset  Meaning
-===  ================  ======  =====  ===========================================
+===  ================  ======  =====  ======================================================
 0    ``LOAD_OK``       RO      0      Table and twiddle writes are accepted now
-1    ``IDLE``          RO      0      The engine holds no sample
+1    ``IDLE``          RO      0      The engine holds no sample (0 while ``CLK_RESET`` is 1)
 2    ``CLK_RESET`` RO          \-     The core clock domain is in reset (live)
 8    ``SAT``           W1C     0      A transform saturated
 9    ``LEN_ERR``       W1C     0      A transform had a length error
 10   ``SIZE_ERR``      W1C     0      A transform had a size index of 53 or above
-===  ================  ======  =====  ===========================================
+===  ================  ======  =====  ======================================================
 
 ``SENSOR_CTRL`` fields: bit 0 ``EN`` powers the sensor, bit 1 ``START`` starts a
 conversion (write 1, reads 0), bit 2 ``DROOP_ALARM_EN``, bit 3
-``TEMP_ALARM_EN``, and bits 25:16 ``TEMP_LIMIT``.
+``TEMP_ALARM_EN``, and bits 25:16 ``TEMP_LIMIT``. ``START`` has no effect while
+``EN`` is 0.
 
 ``SENSOR_STATUS`` fields: bits 9:0 ``TEMP``, the last code that the sensor
 marked valid (reset 0), bit 16 ``TEMP_VALID``, set when a code has been captured
@@ -217,7 +221,9 @@ with the held even pair and itself, and the access waits until the core clock
 domain has written it. To change one pair, write both pairs of its word, even
 first. An odd write with no even write since ``presetn`` uses 0 for the even
 pair. The twiddle tables are undefined at power-up, so you must load all 512
-pairs before the first transform. They keep their contents through both resets.
+pairs before the first transform. Load the pairs of the specification's twiddle
+value; other contents give undefined output. The tables keep their contents
+through both resets.
 
 Resets
 ------
@@ -247,24 +253,27 @@ normally. ``apb_pready`` is low from the moment ``presetn`` falls until two
 waits and then completes normally, at the fourth rising edge of ``pclk`` after
 ``presetn`` rises. The sensor controls clear and
 ``sensor_alarm`` is low at once. Reads of ``STATUS`` and the counters wait for
-the first snapshot after release, and events up to that snapshot are counted
-but set no sticky bit.
+the first snapshot after release. While the core clock domain is in reset they
+complete at once, with the counters at 0 and ``STATUS`` showing ``CLK_RESET`` 1
+and ``IDLE`` 0. Events up to the first snapshot are counted but set no sticky
+bit.
 
 Requests on one resource
 ------------------------
 
-=============================================  ===================================================
+=============================================  ==================================================================
 Requests that meet                             Outcome
-=============================================  ===================================================
+=============================================  ==================================================================
 Table or twiddle write while enabled or busy   ``apb_pslverr``, nothing written
 ``ENABLE`` cleared as a transform enters       The transform is accepted whole, then input stops
 Two writes to the same twiddle word            Each odd write writes the word, last one stays
 Odd twiddle write, then ``rst_n``              ``apb_pslverr``, the word may or may not be written
+Odd twiddle write, then ``presetn``            The access ends with the reset, the word may or may not be written
 Read of a counter while it changes             The snapshot before or after the change
 W1C of a sticky bit as a new snapshot sets it  The bit stays set
 Read of ``STATUS`` right after ``presetn``     Waits for the first snapshot
 Back-pressure and a new transform              Accepted while the engine is below its limit
-=============================================  ===================================================
+=============================================  ==================================================================
 
 Test mode
 ---------

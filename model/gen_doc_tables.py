@@ -233,7 +233,8 @@ def timing_cases(table):
     text = ("The cases run on the slot timing model with the parameters below. Stalls, "
             "margins, gaps and idle times are in cycles. A gap counts the cycles beyond the two "
             f"between beats. The input must not hold tready low for more than {cycle_model.TREADY_LIMIT} "
-            "cycles while the source offers a beat every two cycles and the sink is ready. "
+            "cycles while the source offers each beat two cycles after the previous one was accepted "
+            "and the sink is ready. "
             "The output may idle between transforms while a transform is held behind a larger one, "
             "so that idle time is a figure and not a check. It is counted only where the second "
             "transform is not larger. A negative margin is a miss.\n\n")
