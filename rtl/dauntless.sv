@@ -333,14 +333,7 @@ module dauntless
   logic signed [W-1:0] stream_re [0:STAGES];
   logic signed [W-1:0] stream_im [0:STAGES];
 
-  // Saturation reports of the read-out and the stages
-  logic [STAGES:0]             sat_valid;
-  logic [STAGES:0][ID_W-1:0]   sat_id;
-  logic [STAGES-1:0]           stage_sat_valid;
-  logic [STAGES-1:0][ID_W-1:0] stage_sat_id;
-
-  assign sat_valid[STAGES-1:0] = stage_sat_valid;
-  assign sat_id[STAGES-1:0] = stage_sat_id;
+  logic                stream_sat;
 
   dft_sequencer #(
     .W(W)
@@ -382,9 +375,12 @@ module dauntless
     .out_first    (stream_first[0]),
     .out_re       (stream_re[0]),
     .out_im       (stream_im[0]),
-    .sat_valid    (sat_valid[STAGES]),
-    .sat_id       (sat_id[STAGES])
+    .out_sat      (stream_sat)
   );
+
+  // Stage saturation reports
+  logic [STAGES-1:0]      stage_sat_valid;
+  logic [STAGES-1:0][ID_W-1:0] stage_sat_id;
 
   // Phase steps and block sizes of the plans at the stage FIFO heads
   // Stage 2 has a lookup of its own, because its first sample follows its
@@ -453,6 +449,7 @@ module dauntless
     .in_first  (stream_first[0]),
     .in_re     (stream_re[0]),
     .in_im     (stream_im[0]),
+    .in_sat    (stream_sat),
     .out_valid (stream_valid[1]),
     .out_first (stream_first[1]),
     .out_re    (stream_re[1]),
@@ -493,6 +490,7 @@ module dauntless
     .in_first  (stream_first[1]),
     .in_re     (stream_re[1]),
     .in_im     (stream_im[1]),
+    .in_sat    (1'b0),
     .out_valid (stream_valid[2]),
     .out_first (stream_first[2]),
     .out_re    (stream_re[2]),
@@ -533,6 +531,7 @@ module dauntless
     .in_first  (stream_first[2]),
     .in_re     (stream_re[2]),
     .in_im     (stream_im[2]),
+    .in_sat    (1'b0),
     .out_valid (stream_valid[3]),
     .out_first (stream_first[3]),
     .out_re    (stream_re[3]),
@@ -704,7 +703,7 @@ module dauntless
   dft_output #(
     .W          (W),
     .FRAME_IDS  (F_MAX),
-    .SAT_SOURCES(STAGES + 1)
+    .SAT_SOURCES(STAGES)
   ) u_output (
     .clk          (clk),
     .rst_n        (rst_n_sync),
@@ -719,8 +718,8 @@ module dauntless
     .desc_exp     (desc_exp),
     .desc_n       (desc_n),
     .desc_id      (desc_id),
-    .sat_valid    (sat_valid),
-    .sat_id       (sat_id),
+    .sat_valid    (stage_sat_valid),
+    .sat_id       (stage_sat_id),
     .m_axis_tdata (m_axis_tdata),
     .m_axis_tuser (m_axis_tuser),
     .m_axis_tlast (m_axis_tlast),

@@ -48,8 +48,7 @@ module dft_sequencer
   output logic                out_first,
   output logic signed [W-1:0] out_re,
   output logic signed [W-1:0] out_im,
-  output logic                sat_valid,
-  output logic [ID_W-1:0]     sat_id
+  output logic                out_sat
 );
 
   localparam int RING_SLOTS = 7168;
@@ -438,10 +437,8 @@ module dft_sequencer
   logic                     read_live_first;
   logic [15:0]              frame_gain;
   logic [3:0]               frame_s_norm;
-  logic [ID_W-1:0]          frame_read_id;
   logic                     sample_valid;
   logic                     sample_first;
-  logic [ID_W-1:0]          sample_id;
   logic signed [15:0]       sample_re;
   logic signed [15:0]       sample_im;
 
@@ -460,7 +457,6 @@ module dft_sequencer
     if (commit && read_first) begin
       frame_gain <= read_gain;
       frame_s_norm <= read_s_norm;
-      frame_read_id <= desc_id;
     end
   end
 
@@ -475,7 +471,6 @@ module dft_sequencer
   always_ff @(posedge clk) begin
     if (slot_end) begin
       sample_first <= read_live_first;
-      sample_id <= frame_read_id;
       sample_re <= $signed(ring_data[15:0]) <<< frame_s_norm;
       sample_im <= $signed(ring_data[31:16]) <<< frame_s_norm;
     end
@@ -486,7 +481,6 @@ module dft_sequencer
   // slot holds three short products and the second adds them.
   logic                     product_valid;
   logic                     product_first;
-  logic [ID_W-1:0]          product_id;
   logic signed [21:0]       low_re;
   logic signed [21:0]       low_im;
   logic signed [22:0]       middle_re;
@@ -508,7 +502,6 @@ module dft_sequencer
   always_ff @(posedge clk) begin
     if (product_load) begin
       product_first <= sample_first;
-      product_id <= sample_id;
       low_re <= sample_re * $signed({1'b0, frame_gain[4:0]});
       low_im <= sample_im * $signed({1'b0, frame_gain[4:0]});
       middle_re <= sample_re * $signed({1'b0, frame_gain[10:5]});
@@ -550,26 +543,13 @@ module dft_sequencer
     end
   end
 
+  // Flag a clamped sample, which stage 1 reports with its frame id
   always_ff @(posedge clk) begin
     if (slot_end) begin
       out_first <= product_first;
       out_re <= value_re;
       out_im <= value_im;
-    end
-  end
-
-  // Report a clamp to the frame's saturation flag
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      sat_valid <= 1'b0;
-    end else begin
-      sat_valid <= slot_end & product_valid & (clamp_re | clamp_im);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (slot_end) begin
-      sat_id <= product_id;
+      out_sat <= clamp_re | clamp_im;
     end
   end
 

@@ -43,6 +43,9 @@ module dft_stage_flop #(
   input  logic                in_first,
   input  logic signed [W-1:0] in_re,
   input  logic signed [W-1:0] in_im,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic                in_sat,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic                out_valid,
   output logic                out_first,
   output logic signed [W-1:0] out_re,
@@ -273,7 +276,7 @@ module dft_stage_flop #(
     assign entry_first = in_first;
     assign entry_re = in_re;
     assign entry_im = in_im;
-    assign entry_sat = 1'b0;
+    assign entry_sat = in_sat;
     assign head_q_exp = '0;
     assign head_take = 1'b0;
 
@@ -673,9 +676,10 @@ module dft_stage_flop #(
   end
 
   // Report saturation by frame
-  // A slot can close a twiddle clamp and a butterfly clamp of two frames, so
-  // the twiddle's is sent in the first cycle after the slot end and the
-  // butterfly's in the second.
+  // A slot can close an entry clamp and a butterfly clamp of two frames, so
+  // the entry's is sent in the first cycle after the slot end and the
+  // butterfly's in the second. The entry clamp is the twiddle's, or in a stage
+  // without twiddle the read-out's, which comes with the sample.
   logic       twiddle_clamped;
   logic [ID_W-1:0] twiddle_id;
   logic       butterfly_clamped;

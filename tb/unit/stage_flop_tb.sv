@@ -93,6 +93,7 @@ module stage_flop_tb;
     .in_first(in_first),
     .in_re(in_re),
     .in_im(in_im),
+    .in_sat(1'b0),
     .out_valid(out_valid),
     .out_first(out_first),
     .out_re(out_re),
