@@ -65,7 +65,7 @@ a dropped transform are not held) reach 2·N\ :sub:`max` + 232, where
 N\ :sub:`max` is the largest N accepted since the engine last held no sample.
 Once the sink takes a beat that it had held back (``m_axis_tvalid`` high and
 ``m_axis_tready`` low in the cycle before), the limit is 2·N\ :sub:`max`
-instead, until the engine has drained to it, so a backlog built under
+instead, until the engine next holds no sample, so a backlog built under
 back-pressure does not stay in the engine. When the source offers each beat two
 cycles after the previous one was accepted and the sink is always ready,
 ``s_axis_tready`` is never low for more than 8 cycles in a row.
@@ -158,7 +158,7 @@ Bit  Name              Access  Reset  Meaning
 ===  ================  ======  =====  ======================================================
 0    ``LOAD_OK``       RO      0      Table and twiddle writes are accepted now
 1    ``IDLE``          RO      0      The engine holds no sample (0 while ``CLK_RESET`` is 1)
-2    ``CLK_RESET`` RO          \-     The core clock domain is in reset (live)
+2    ``CLK_RESET``     RO      \-     The core clock domain is in reset (live)
 8    ``SAT``           W1C     0      A transform saturated
 9    ``LEN_ERR``       W1C     0      A transform had a length error
 10   ``SIZE_ERR``      W1C     0      A transform had a size index of 53 or above

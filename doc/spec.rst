@@ -218,16 +218,25 @@ The sequencer starts reading a frame when the frame is complete, the previous
 read has ended and fewer than sixteen frames are in flight. A frame is in flight
 from the start of its read until its last sample leaves the output port. The
 limit bounds the per-frame state that every stage keeps. Frames held behind a
-large one stay in flight until it has left, so a burst of more than fourteen
-frames of 12 between two 3,240-point frames reaches the limit, and the second
-large frame then starts late and misses the mixed-size latency bound (see the
-timing cases below).
+large one stay in flight until it has left, so fifteen short frames between two
+large ones reach the limit. Reads then stop until the first large frame has
+left the output, the second starts late, and the output idles for about the
+time that the second takes through the pipe while the source keeps to the rate.
+Repeated bursts fill the engine to its input limit, and ``s_axis_tready`` then
+stays low for thousands of cycles. The design misses its latency bounds and the
+input's 8-cycle rule there. A frame limit that covers every frame held behind a
+large one would need per-frame state for up to about 270 frames of 12 in each
+SRAM stage and in the output unit, and the block has not been redesigned for it.
 
 The input accepts while the samples held in the engine stay below
 2·N\ :sub:`max` + 232. A run of equal transforms at the input rate holds about
 2·N samples (one frame arriving and one in the pipe), so the limit does not stop
-a source that keeps to the rate, while after back-pressure it bounds the backlog
-and with it the latency of later transforms.
+a source that keeps to the rate. Once the sink takes a beat that it held back,
+the limit is 2·N\ :sub:`max` until the engine next holds no sample. A
+transform that arrives behind H held samples waits at least 2H cycles, and
+output idles would refill the 232 extra samples after the backlog had drained,
+which adds up to 464 cycles. With the lower limit a transform waits behind at
+most 2·N\ :sub:`max` samples.
 
 The headroom of 232 samples is 160 plus the minimum holds of the SRAM stages
 (12, 12, 12 and 36 slots). A frame held by fewer slots than the minimum hold of
