@@ -68,7 +68,8 @@ Once the sink takes a beat that it had held back (``m_axis_tvalid`` high and
 instead, until the engine next holds no sample, so a backlog built under
 back-pressure does not stay in the engine. When the source offers each beat two
 cycles after the previous one was accepted and the sink is always ready,
-``s_axis_tready`` is never low for more than 8 cycles in a row.
+``s_axis_tready`` is never low for more than 8 cycles in a row, except where the
+limit of sixteen transforms in flight stops the reads (see "Latency").
 
 These transforms are dropped. Their beats are accepted and discarded up to and
 including the beat with ``s_axis_tlast``, and nothing is sent for them on the
@@ -106,12 +107,19 @@ always ready.
 
 * A transform that enters an empty engine, and every transform of a run of one
   size that starts from an empty engine, has a latency of at most 4N + 72 cycles.
-* Any other transform has a latency of at most 4·N\ :sub:`max` + 72 + L\ :sub:`mix`
-  cycles, where N\ :sub:`max` is the largest N accepted since the engine last
-  held no sample and L\ :sub:`mix` is the mixed-size allowance of 342 cycles
-  that the specification's latency section derives. More than fourteen
-  transforms of 12 between two of 3,240 reach the limit of sixteen transforms in
-  flight, and the second 3,240 then misses this bound.
+* Any other transform is bound to a latency of 4·N\ :sub:`max` + 72 cycles,
+  where N\ :sub:`max` is the largest N accepted since the engine last held no
+  sample. The design misses this bound. While the reads keep up with the input,
+  the specification's timing cases take up to 298 cycles longer, within the
+  excess L\ :sub:`mix` = 342 cycles that its latency section derives.
+* A transform is in flight from the start of its read until its last sample
+  leaves the output, and the engine reads no transform while sixteen are in
+  flight. Short transforms held behind a large one can reach that limit, and
+  later transforms then miss both bounds by thousands of cycles (for example a
+  3,240 after 3,240 and fifteen transforms of 24). Repeated bursts fill the
+  engine to its input limit, and ``s_axis_tready`` then stays low for thousands
+  of cycles (for example 3,240 and fifteen transforms of 12, three times over,
+  then 3,240).
 * After the sink has held ``m_axis_tready`` low, the second bound applies again
   once the engine has drained the samples it held when the sink resumed.
 

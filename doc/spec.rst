@@ -269,18 +269,23 @@ ring read to the output port.
 A transform that follows larger ones waits, at every stage, for the largest delay
 among the frames ahead of it since the engine last ran empty. When every stage's
 delay grows with N, that wait is at most the delays of the largest of them, and
-the latency is at most 4·N\ :sub:`max` + 72. The plan rules cannot keep every
-stage's delay growing with N, because the sizes with 5\ :sup:`3` need three
-radix-5 stages among the flip-flop stages while the powers of two load the SRAM
-stages. The mixed-size allowance L\ :sub:`mix` covers that excess and the
-minimum hold. The running maximum of each stage's delay, taken over the sizes up
-to N\ :sub:`max`, exceeds the delays of N\ :sub:`max` by at most 99 slots. A held
-frame can also wait the whole minimum hold of each SRAM stage (12, 12, 12 and 36
-slots in stages 4 to 7) where one slot would do. L\ :sub:`mix` is therefore
-2·(99 + 72) = 342 cycles. Short holds that repeat add up until the input limit
-stops the source, so the sum is not a proof. The cycle model checks
-L\ :sub:`mix` against every timing case, and the largest excess that it finds
-within the frame limit is 298 cycles.
+the latency is at most 4·N\ :sub:`max` + 72, the bound for every transform that
+does not enter an empty engine or belong to a run of one size. The design misses
+that bound. The plan rules cannot keep every stage's delay growing with N,
+because the sizes with 5\ :sup:`3` need three radix-5 stages among the
+flip-flop stages while the powers of two load the SRAM stages. The running
+maximum of each stage's delay, taken over the sizes up to N\ :sub:`max`,
+exceeds the delays of N\ :sub:`max` by up to 99 slots. A held frame can also
+wait the whole minimum hold of each SRAM stage (12, 12, 12 and 36 slots in
+stages 4 to 7) where one slot would do. Together these give the excess
+L\ :sub:`mix` = 2·(99 + 72) = 342 cycles. Short holds that repeat add up until
+the input limit stops the source, so the sum is not a proof. Where the frame
+limit stops no read, the cycle model finds latencies up to 298 cycles above
+4·N\ :sub:`max` + 72 in the timing cases below and none above
+4·N\ :sub:`max` + 72 + L\ :sub:`mix`. Where it stops reads, the excess reaches
+thousands of cycles. The same excess shows at the output as idle cycles
+between a transform and a smaller one that follows it (60 cycles for 144 then
+120).
 
 .. include:: tables/timing_cases.rst
 

@@ -129,6 +129,7 @@ class Engine:
         self.tready_low_run = 0
         self.max_tready_low_run = 0
         self.between_gaps = []
+        self.limit_stops = 0
 
     # Plan and stage timing of a frame whose read starts in this slot
     def schedule(self, frame):
@@ -166,6 +167,7 @@ class Engine:
         if frame.complete is None or self.cycle < frame.complete + DESCRIPTOR_CYCLES:
             return
         if self.in_flight >= self.f_max:
+            self.limit_stops += 1
             return
         self.waiting.popleft()
         self.reading = frame
@@ -290,7 +292,7 @@ def simulate(size_indices, table, gaps=None, sink_windows=(), f_max=plan_rules.F
     return engine, sink
 
 
-def summarise(engine, sink, l_mix):
+def summarise(engine, sink):
     """Latency margins and check results of one run."""
     resume = sink.resume_cycles()
     drained = None
@@ -318,10 +320,9 @@ def summarise(engine, sink, l_mix):
         if run_size is not None:
             margin = 4 * frame.n + LATENCY_EXTRA - latency
             empty_margin = margin if empty_margin is None else min(empty_margin, margin)
-        margin = 4 * frame.n_max + LATENCY_EXTRA + l_mix - latency
+        margin = 4 * frame.n_max + LATENCY_EXTRA - latency
         mixed_margin = margin if mixed_margin is None else min(mixed_margin, margin)
-        excess = latency - 4 * frame.n_max - LATENCY_EXTRA
-        worst_excess = excess if worst_excess is None else max(worst_excess, excess)
+        worst_excess = -margin if worst_excess is None else max(worst_excess, -margin)
 
     inside_gap = max(frame.largest_gap for frame in engine.frames)
     between_gap = max([gap for before, after, gap in engine.between_gaps if after.n <= before.n] or [0])
@@ -332,7 +333,7 @@ def summarise(engine, sink, l_mix):
     if empty_margin is not None and empty_margin < 0:
         excess["4N+72"] = -empty_margin
     if mixed_margin is not None and mixed_margin < 0:
-        excess["4Nmax+72+Lmix"] = -mixed_margin
+        excess["4Nmax+72"] = -mixed_margin
     if not sink.windows and engine.max_tready_low_run > TREADY_LIMIT:
         excess["tready"] = engine.max_tready_low_run - TREADY_LIMIT
     if not sink.windows and inside_gap > 0:
@@ -360,6 +361,7 @@ def summarise(engine, sink, l_mix):
         held=engine.max_held,
         held_over=engine.max_held_over,
         in_flight=engine.max_in_flight,
+        limit_stops=engine.limit_stops,
         inside_gap=inside_gap,
         between_gap=between_gap,
         fifo=engine.max_fifo,
@@ -417,6 +419,12 @@ def standard_cases(table, seed=5):
         cases.append((f"Random order of all sizes ({run + 1})", [order], {}))
     cases.append(("100 random sizes", [[generator.choice(every) for _ in range(100)]], {}))
     cases.append(("3,240, then 20 frames of 12, then 3,240", [[largest] + [smallest] * 20 + [largest]], {}))
+    cases.append(("3,240, then 15 frames of 24, then 3,240", [[largest] + [index_of[24]] * 15 + [largest]], {}))
+    cases.append(("2,880, then 15 frames of 12, then 3,240", [[index_of[2880]] + [smallest] * 15 + [largest]], {}))
+    cases.append(("3,240, then 15 frames of 36, then 1,500",
+                  [[largest] + [index_of[36]] * 15 + [index_of[1500]]], {}))
+    cases.append(("3,240 and 15 frames of 12 three times, then 3,240",
+                  [([largest] + [smallest] * 15) * 3 + [largest]], {}))
     cases.append(("3,240, 3,072, 3,240", [[largest, index_of[3072], largest]], {}))
     cases.append(("3,000, 2,916, 3,000", [[index_of[3000], index_of[2916], index_of[3000]]], {}))
     cases.append(("1,944, 1,500, 1,944, 1,920",
@@ -434,6 +442,9 @@ def standard_cases(table, seed=5):
     for length in (10_000, 20_000):
         cases.append((f"Sink stalled {length:,} cycles, then released",
                       [traffic], dict(sink_windows=[(30_000, length)])))
+    cases.append(("2,700 to 3,000, sink stalled 20,000 cycles from cycle 1,086",
+                  [[index_of[n] for n in (2700, 900, 384, 3000, 1536, 2592, 1944, 432, 2916, 3000)]],
+                  dict(sink_windows=[(1086, 20_000)])))
     return cases
 
 
@@ -444,7 +455,7 @@ def run_cases(table, f_max=plan_rules.F_MAX, limit_extra=INPUT_LIMIT_EXTRA, prog
         summaries = []
         for sequence in sequences:
             engine, sink = simulate(sequence, table, f_max=f_max, limit_extra=limit_extra, **options)
-            summaries.append(summarise(engine, sink, l_mix))
+            summaries.append(summarise(engine, sink))
         merged = merge(summaries)
         merged["sink_stalled"] = bool(options.get("sink_windows"))
         results.append((name, merged))
@@ -471,6 +482,7 @@ def merge(summaries):
         mixed_margin=smallest("mixed_margin"),
         worst_excess=largest("worst_excess"),
         unchecked=sum(summary["unchecked"] for summary in summaries),
+        limit_stops=sum(summary["limit_stops"] for summary in summaries),
         spans=[max(summary["spans"][stage] for summary in summaries)
                for stage in range(plan_rules.STAGES)],
     )
@@ -516,22 +528,19 @@ def worst_figures(results):
 
 
 def frames_in_flight_needed(table, size_indices, start, limit=64):
-    """Smallest F_MAX at which a sequence passes its latency checks, or None."""
-    l_mix = mixed_allowance(table)
+    """Smallest F_MAX at which the frame limit stops no read of a sequence, or None."""
     for f_max in range(start, limit + 1):
-        engine, sink = simulate(size_indices, table, f_max=f_max)
-        summary = summarise(engine, sink, l_mix)
-        if "4N+72" not in summary["failures"] and "4Nmax+72+Lmix" not in summary["failures"]:
+        engine, _ = simulate(size_indices, table, f_max=f_max)
+        if engine.limit_stops == 0:
             return f_max
     return None
 
 
 def input_headroom_needed(table, size_indices, start, limit=1000):
     """Smallest input limit headroom at which a sequence keeps tready within its limit, or None."""
-    l_mix = mixed_allowance(table)
     for extra in range(start, limit + 1):
         engine, sink = simulate(size_indices, table, limit_extra=extra)
-        summary = summarise(engine, sink, l_mix)
+        summary = summarise(engine, sink)
         if "tready" not in summary["failures"]:
             return extra
     return None
@@ -572,7 +581,7 @@ def print_summary(l_mix, results, f_max, limit_extra):
     line("longest tready low, source at rate", "tready_low")
     line("longest tready low, sink stalled", "tready_low_stalled")
     line("smallest margin to 4N+72", "empty_margin")
-    line("smallest margin to 4*N_max+72+L_mix", "mixed_margin")
+    line("smallest margin to 4*N_max+72", "mixed_margin")
     line("largest latency above 4*N_max+72", "worst_excess")
     line("longest output idle between transforms", "between_gap")
     line("longest output gap inside a transform", "inside_gap")

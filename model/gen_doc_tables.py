@@ -112,7 +112,7 @@ def stage_memory(table):
 
 CHECK_UNITS = {
     "4N+72": "cycles",
-    "4Nmax+72+Lmix": "cycles",
+    "4Nmax+72": "cycles",
     "tready": "cycles",
     "gap in frame": "cycles",
     "ring": "slots",
@@ -122,7 +122,7 @@ CHECK_UNITS = {
 
 CHECK_NAMES = {
     "4N+72": "the 4N + 72 bound",
-    "4Nmax+72+Lmix": "the 4·Nmax + 72 + Lmix bound",
+    "4Nmax+72": "the 4·Nmax + 72 bound",
     "tready": "the 8-cycle limit on tready low",
     "gap in frame": "the rule of no gap inside a transform",
     "ring": "the ring size",
@@ -131,8 +131,9 @@ CHECK_NAMES = {
 }
 
 
-def check_unit(check):
-    return CHECK_UNITS.get(check, "slots")
+def check_unit(check, amount=2):
+    unit = CHECK_UNITS.get(check, "slots")
+    return unit[:-1] if amount == 1 else unit
 
 
 def failure_text(table, results):
@@ -146,19 +147,26 @@ def failure_text(table, results):
     count = "One case fails" if len(failed) == 1 else f"{len(failed)} cases fail"
     sentences = [f"{count}, and the others pass every check."]
     for name, summary in failed:
-        misses = [f"{CHECK_NAMES.get(check, check)} by {amount:,} {check_unit(check)}"
+        misses = [f"{CHECK_NAMES.get(check, check)} by {amount:,} {check_unit(check, amount)}"
                   for check, amount in sorted(summary["excess"].items())]
         sentences.append(f"The case '{name}' misses " + " and ".join(misses) + ".")
 
-        # Try larger frame limits on a single-sequence latency failure
-        latency_failed = {"4N+72", "4Nmax+72+Lmix"} & set(summary["failures"])
-        if latency_failed and len(cases[name]) == 1 and not summary["sink_stalled"]:
+        # Try larger frame limits where the limit stops reads
+        if summary["limit_stops"] and len(cases[name]) == 1 and not summary["sink_stalled"]:
             needed = cycle_model.frames_in_flight_needed(table, cases[name][0], plan_rules.F_MAX + 1)
             if needed is not None:
+                engine, sink = cycle_model.simulate(cases[name][0], table, f_max=needed)
+                relaxed = cycle_model.summarise(engine, sink)
+                if relaxed["failures"]:
+                    after = ("it still misses " + " and ".join(
+                        f"{CHECK_NAMES.get(check, check)} by {amount:,} {check_unit(check, amount)}"
+                        for check, amount in sorted(relaxed["excess"].items())))
+                else:
+                    after = "it passes every check"
                 sentences.append(
-                    f"It passes with F_MAX = {needed}, so the frame limit is the cause. The frames held "
-                    "behind a larger one stay in flight, the reads stop at the limit, and the next "
-                    "large frame is read only after the frames ahead have left the output.")
+                    f"The frame limit stops reads here. The frames held behind a larger one stay in "
+                    f"flight, and the next large frame is read only after the frames ahead have left "
+                    f"the output. With F_MAX = {needed} no read waits for the limit, and {after}.")
 
         # Try larger input limits on a stall at the input
         if "tready" in summary["failures"] and len(cases[name]) == 1 and not summary["sink_stalled"]:
@@ -172,20 +180,21 @@ def failure_text(table, results):
     # Show how the run of small frames between two large ones behaves
     largest = index_of[max(index_of)]
     smallest = index_of[min(index_of)]
-    l_mix = cycle_model.mixed_allowance(table)
     outcome = {}
     for count in list(range(1, plan_rules.F_MAX + 4)) + [270]:
         engine, sink = cycle_model.simulate([largest] + [smallest] * count + [largest], table)
-        outcome[count] = cycle_model.summarise(engine, sink, l_mix)["mixed_margin"]
-    failing = [count for count, margin in outcome.items() if margin < 0]
-    if failing:
-        first = min(failing)
-        longest = ("the same amount" if outcome[270] == outcome[first]
-                   else f"{-outcome[270]:,} cycles")
+        outcome[count] = (cycle_model.summarise(engine, sink)["mixed_margin"], engine.limit_stops)
+    stopped = [count for count, (_, stops) in outcome.items() if stops]
+    if stopped:
+        first = min(stopped)
+        before = outcome[first - 1][0]
+        before_text = (f"meets 4·Nmax + 72 with {before:,} cycles to spare" if before >= 0
+                       else f"misses 4·Nmax + 72 by {-before:,} cycles")
         sentences.append(
             f"Between two frames of {max(index_of):,}, a run of up to {first - 1} frames of "
-            f"{min(index_of)} passes, while {first} frames miss by {-outcome[first]:,} cycles and "
-            f"270 frames by {longest}.")
+            f"{min(index_of)} stays within the frame limit and {before_text}, while {first} frames "
+            f"reach the limit and miss it by {-outcome[first][0]:,} cycles, and 270 frames by "
+            f"{-outcome[270][0]:,} cycles.")
     return " ".join(sentences) + "\n\n"
 
 
@@ -207,7 +216,7 @@ def timing_cases(table):
             summary["between_gap"],
             ", ".join(failures) if failures else "none",
         ])
-    header = ["Case", "Frames", "Input stall", "Margin 4N+72", "Margin 4Nmax+72+Lmix",
+    header = ["Case", "Frames", "Input stall", "Margin 4N+72", "Margin 4Nmax+72",
               "Held over 2Nmax", "Ring slots", "In flight", "Gap in frame",
               "Output idle between", "Failed checks"]
 
@@ -217,7 +226,7 @@ def timing_cases(table):
     worst_excess = max(summary["worst_excess"] for _, summary in results
                        if summary["worst_excess"] is not None)
     kept_excess = max(summary["worst_excess"] for _, summary in results
-                      if summary["worst_excess"] is not None and "4Nmax+72+Lmix" not in summary["failures"])
+                      if summary["worst_excess"] is not None and not summary["limit_stops"])
     parameters = [
         ["Frames in flight (F_MAX)", plan_rules.F_MAX],
         ["Input limit", f"2Nmax + {cycle_model.INPUT_LIMIT_EXTRA} samples"],
@@ -228,7 +237,7 @@ def timing_cases(table):
         ["Minimum holds of stages 4 to 7", f"{2 * cycle_model.minimum_hold()} cycles"],
         ["Lmix, the sum of the two", f"{l_mix} cycles"],
         ["Largest latency measured above 4Nmax + 72", f"{worst_excess} cycles"],
-        ["The same, in the cases that keep the Lmix bound", f"{kept_excess} cycles"],
+        ["The same, where the frame limit stops no read", f"{kept_excess} cycles"],
     ]
     text = ("The cases run on the slot timing model with the parameters below. Stalls, "
             "margins, gaps and idle times are in cycles. A gap counts the cycles beyond the two "

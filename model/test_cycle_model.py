@@ -17,7 +17,7 @@ L_MIX = cycle_model.mixed_allowance(TABLE)
 
 def run(sizes, **options):
     engine, sink = cycle_model.simulate([INDEX[n] for n in sizes], TABLE, **options)
-    return engine, cycle_model.summarise(engine, sink, L_MIX)
+    return engine, cycle_model.summarise(engine, sink)
 
 
 def test_empty_engine_latency():
@@ -76,23 +76,27 @@ def test_checks_can_fail():
     # One frame in flight forces bubbles, which the latency and stall checks must see
     _, summary = run([120, 3240, 120, 3240], f_max=1)
     print(f"  failures with one frame in flight: {summary['failures']}")
-    assert "4Nmax+72+Lmix" in summary["failures"]
+    assert "4Nmax+72" in summary["failures"]
 
 
 def test_mixed_excess_shows_as_output_idle():
     # 2,916 behind 3,000 waits 14 slots more than the pair's own delays
     _, summary = run([3000, 2916])
-    print(f"  output idle between transforms {summary['between_gap']} cycles")
+    print(f"  output idle between transforms {summary['between_gap']} cycles, "
+          f"over 4*N_max + 72 by {summary['worst_excess']} cycles")
     assert summary["between_gap"] == 28
-    assert summary["failures"] == []
+    assert summary["failures"] == ["4Nmax+72"]
+    assert summary["excess"]["4Nmax+72"] == summary["between_gap"] - 18
 
 
 def test_output_idle_after_short_hold():
     # 120 behind 144 takes the minimum hold in stages 6 and 7
     _, summary = run([144, 120])
-    print(f"  output idle between transforms {summary['between_gap']} cycles")
+    print(f"  output idle between transforms {summary['between_gap']} cycles, "
+          f"over 4*N_max + 72 by {summary['worst_excess']} cycles")
     assert summary["between_gap"] == 60
-    assert summary["failures"] == []
+    assert summary["failures"] == ["4Nmax+72"]
+    assert summary["excess"]["4Nmax+72"] == summary["between_gap"] - 18
 
 
 def test_mixed_allowance_includes_minimum_hold():
@@ -108,20 +112,31 @@ def test_mixed_allowance_includes_minimum_hold():
     latency = last.first_valid - last.first_accept
     print(f"  1,920 after 1,944, 1,500, 1,944: latency {latency} cycles, bound {4 * 1944 + 72 + L_MIX}")
     assert summary["worst_excess"] > 2 * excess
-    assert summary["failures"] == []
+    assert summary["worst_excess"] <= L_MIX
+    assert summary["failures"] == ["4Nmax+72"]
 
 
 def test_allowance_bounds_timing_cases():
+    # L_mix bounds the excess over 4*N_max + 72 wherever the frame limit stops no read
     _, results = cycle_model.run_cases(TABLE)
     for name, summary in results:
-        if "4Nmax+72+Lmix" in summary["failures"]:
-            # Only the burst that reaches the frame limit may miss
+        if summary["limit_stops"]:
             assert summary["in_flight"] == plan_rules.F_MAX, name
         else:
             assert summary["worst_excess"] <= L_MIX, name
-    missed = [name for name, summary in results if "4Nmax+72+Lmix" in summary["failures"]]
-    print(f"  cases over L_mix: {missed}")
-    assert missed == ["3,240, then 20 frames of 12, then 3,240"]
+    stopped = [name for name, summary in results if summary["limit_stops"]]
+    missed = [name for name, summary in results if "4Nmax+72" in summary["failures"]]
+    print(f"  cases that the frame limit stops: {stopped}")
+    print(f"  cases over 4*N_max + 72: {len(missed)} of {len(results)}")
+    assert stopped == ["3,240 then 270 frames of 12",
+                       "Descending sweep of all sizes",
+                       "3,240, then 20 frames of 12, then 3,240",
+                       "3,240, then 15 frames of 24, then 3,240",
+                       "2,880, then 15 frames of 12, then 3,240",
+                       "3,240, then 15 frames of 36, then 1,500",
+                       "3,240 and 15 frames of 12 three times, then 3,240"]
+    assert set(stopped[2:]) <= set(missed)
+    assert not set(stopped[:2]) & set(missed)
 
 
 def test_repeated_short_holds_stay_within_input_limit():
@@ -131,7 +146,7 @@ def test_repeated_short_holds_stay_within_input_limit():
         _, summary = run(sizes)
         print(f"  {repeats} repeats: tready low {summary['tready_low']} cycles, held over 2*N_max "
               f"{summary['held_over']}, latency above 4*N_max + 72 {summary['worst_excess']} cycles")
-        assert summary["failures"] == []
+        assert "tready" not in summary["failures"]
         assert summary["worst_excess"] <= L_MIX
         needed = cycle_model.input_headroom_needed(TABLE, [INDEX[n] for n in sizes], 150)
         print(f"  passes from a headroom of {needed} samples")
@@ -139,7 +154,7 @@ def test_repeated_short_holds_stay_within_input_limit():
 
     # The headroom without the minimum holds stops the source
     _, summary = run([2916, 1500] + [2916, 2880] * 3, limit_extra=160)
-    assert summary["failures"] == ["tready"]
+    assert "tready" in summary["failures"]
 
 
 def test_defaults():
@@ -163,10 +178,11 @@ def test_input_stall_is_measured():
 def test_small_frames_between_large_ones_hit_frame_limit():
     sizes = [3240] + [12] * 20 + [3240]
     engine, summary = run(sizes)
-    miss = summary["excess"]["4Nmax+72+Lmix"]
+    miss = summary["excess"]["4Nmax+72"]
     print(f"  missed by {miss} cycles with F_MAX {engine.f_max}")
     assert miss == -summary["mixed_margin"] > 0
     assert engine.max_in_flight == plan_rules.F_MAX
+    assert engine.limit_stops > 0
 
     # The last frame is read only after the first has left the port
     first, last = engine.frames[0], engine.frames[-1]
@@ -193,8 +209,8 @@ def test_summary_lists_failures():
         cycle_model.print_summary(L_MIX, results, plan_rules.F_MAX, cycle_model.INPUT_LIMIT_EXTRA)
     text = output.getvalue()
     print(text)
-    miss = results[1][1]["excess"]["4Nmax+72+Lmix"]
-    assert f"FAIL run: 4Nmax+72+Lmix missed by {miss}" in text
+    miss = results[1][1]["excess"]["4Nmax+72"]
+    assert f"FAIL run: 4Nmax+72 missed by {miss}" in text
     assert "FAIL pair" not in text
     assert "1 cases pass, 1 fail" in text
 
