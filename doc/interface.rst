@@ -67,9 +67,10 @@ Once the sink takes a beat that it had held back (``m_axis_tvalid`` high and
 ``m_axis_tready`` low in the cycle before), the limit is 2·N\ :sub:`max`
 instead, until the engine next holds no sample, so a backlog built under
 back-pressure does not stay in the engine. When the source offers each beat two
-cycles after the previous one was accepted and the sink is always ready,
-``s_axis_tready`` is never low for more than 8 cycles in a row, except where the
-limit of sixteen transforms in flight stops the reads (see "Latency").
+cycles after the previous one was accepted and the sink has been ready since the
+engine last held no sample, ``s_axis_tready`` is never low for more than 8
+cycles in a row, except where the limit of sixteen transforms in flight stops
+the reads (see "Latency").
 
 These transforms are dropped. Their beats are accepted and discarded up to and
 including the beat with ``s_axis_tlast``, and nothing is sent for them on the
