@@ -39,8 +39,10 @@ Plan review
      - high
      - The descriptor is a slot in the ring, so waiting frames need no queue.
        Input is accepted while the samples held in the engine stay below
-       2·N\ :sub:`max` + 232 (160 at first, raised for row 16), which bounds
-       the backlog after back-pressure.
+       2·N\ :sub:`max` + 232 (160 at first, raised for row 16). Once the sink
+       has taken a beat that it held back, the limit is 2·N\ :sub:`max` until
+       the engine next holds no sample, which bounds the backlog after
+       back-pressure.
      - Cycle model back-pressure cases; bench run ``backpressure`` (10,000 and
        20,000 cycles, latency of every later transform).
      - passed
@@ -61,10 +63,11 @@ Plan review
        4,392.
      - high
      - 4N + 72 applies from an empty engine and in runs of one size from empty.
-       The specification also states 4·N\ :sub:`max` + 72 + L\ :sub:`mix`.
+       The specification also states 4·N\ :sub:`max` + 72 for every other
+       transform, which the design misses (rows 13 and 16).
      - Bench run ``workload`` (``latency_margin_cycles``) and the held-frame
        runs checking the second bound.
-     - passed
+     - passed for 4N + 72
    * - 5
      - The floorplan regions did not fit their macros: six middle macros in one
        row need 142 µm against 115, and the total came to 301 µm against 282.
@@ -155,14 +158,18 @@ Second review of the plan
      - high
      - Stages 6 and 7 take fixed radices for the large sizes so their delays
        grow with N. The small stages cannot all grow with N under the radix
-       limits, so the remaining excess is stated as L\ :sub:`mix`. Still
-       open: more than fourteen frames of 12 between two of 3,240 reach the
-       limit of sixteen frames in flight, fixed in the frozen RTL, and the
-       second 3,240 misses the bound by 5,812 cycles. It is stated as a
-       limitation.
-     - Cycle model timing cases (3,240, 3,072, 3,240 passes; 3,240, 20 x 12,
-       3,240 misses and passes at 22 frames in flight); bench runs
-       ``review_pairs`` and ``review_sweep``.
+       limits, and the remaining excess, within L\ :sub:`mix`, misses
+       4·N\ :sub:`max` + 72 (3,240, 3,072, 3,240 by 74 cycles in the cycle
+       model). Also open: fifteen short frames (of 12, 24 or 36) behind a
+       large one reach the limit of sixteen frames in flight, the reads stop,
+       and the next large frame misses the bound by thousands of cycles
+       (5,794 for fifteen of 24 between two of 3,240). Three such bursts fill
+       the engine to its input limit and hold ``s_axis_tready`` low for 5,763
+       cycles in the cycle model. Covering every frame held behind a large one
+       needs per-frame state for about 270 frames in each SRAM stage.
+     - Cycle model timing cases; bench runs ``review_pairs`` and
+       ``review_sweep``; the bench run ``frame_limit``, kept out of the
+       release list because it fails.
      - open
    * - 14
      - Clearing ENABLE in mid-frame blocks the rest of the frame, the engine
@@ -207,15 +214,16 @@ again in the same way.
        8,084 cycles against 8,046, and 144 then 120 idles the output 60 cycles.
      - high
      - L\ :sub:`mix` includes the minimum holds of stages 4 to 7 and is 342
-       cycles, and the input headroom grows by the same 72 slots to 232
-       samples. With 160, 2,916, 1,500, then 2,916 and 2,880 three times held
+       cycles, which bounds the excess over 4·N\ :sub:`max` + 72 in the
+       timing cases but does not meet that bound, and the input headroom grows
+       by the same 72 slots to 232 samples. With 160, 2,916, 1,500, then 2,916 and 2,880 three times held
        ``s_axis_tready`` low for 27 cycles in the cycle model and 29 on the
        RTL. The sequences join the timing cases.
-     - Cycle model timing cases (8,078 cycles for the 1,920 against 8,190) and
-       its search of repeated short holds; bench run ``review_pairs`` with
-       1,944, 1,500, 1,944, 1,920, with 144 then 120, and with 2,916, 1,500,
-       then 2,916 and 2,880 three times.
-     - passed
+     - Cycle model timing cases (8,078 cycles for the 1,920 against 7,848 for
+       4·N\ :sub:`max` + 72) and its search of repeated short holds; bench run
+       ``review_pairs`` with 1,944, 1,500, 1,944, 1,920, with 144 then 120, and
+       with 2,916, 1,500, then 2,916 and 2,880 three times.
+     - passed for the input stall, open for 4·N\ :sub:`max` + 72
    * - 17
      - Sticky status bits set from a changed counter miss events once the
        counter saturates, are set by a counter reset, and read stale values
