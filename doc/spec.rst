@@ -409,13 +409,27 @@ back-pressure run ends with 1,500 and 3,000 points, radix 5 in stage 1, under a
 sink slower than the output rate, which stops the pipe again and again, also
 between a butterfly and its write. The register run commits to every table
 entry a legal plan whose N, radices, shifts and gain all differ from the
-entry's default where the rules allow it. The APB reset run checks that an
+entry's default where the rules allow it. It also commits entry 0 with its
+default plan and a gain of 65,535 and sends twelve samples of (32767, 0), whose
+read-out must clamp at W bits, count in ``SAT_COUNT`` and set ``STATUS.SAT``.
+In every run, a transform whose first beat is accepted after the samples held
+when the sink resumed have all left is held to the mixed-size latency bound,
+also in a run of one size. The back-pressure run stops the sink for 20,000
+cycles, 1,086 cycles after the first beat of 2,700, 900, 384, 3,000, 1,536,
+2,592, 1,944, 432, 2,916 and 3,000 points, and the last three must meet that
+bound. The APB reset run checks that an
 access offered in the first cycle after ``presetn`` rises completes at the
 fourth ``pclk`` edge.
 The core reset run also sends one transform after each of two resets whose
 lengths differ by nine cycles, both starting and ending at the same phase of
 pclk against clk, and checks that its first input beat and its first and last
 output beats come in the same cycles after release.
+
+The run ``frame_limit`` sends 3,240, fifteen transforms of 24 and 3,240, and
+after a core reset three bursts of 3,240 and fifteen of 12, followed by 3,240.
+It checks every latency bound and the input stall limit. The design misses both
+in this run, so it is not one of the sign-off runs, and you start it by name
+(``tb/run_bench.sh frame_limit``).
 
 Every run of the testbench also checks the SRAM macros at their pins. The
 bench defines ``MACRO_CHECKS``, and each of the project's SRAM macro models then

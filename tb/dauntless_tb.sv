@@ -19,6 +19,9 @@ module dauntless_tb;
   localparam int PRESET_ACCESS_EDGES = 4;
   // clk cycles from the last input beat of the transform that test mode enters, into its read
   localparam int SCAN_ENTRY_CYCLES = 600;
+  // Sink stop of the back-pressure run's mixed sequence, from its first beat in
+  localparam int PRESSED_START = 1086;
+  localparam int PRESSED_STOP = 20000;
   localparam logic [31:0] ID_VALUE = 32'h4446_5401;
 
   // Register map
@@ -98,8 +101,9 @@ module dauntless_tb;
   localparam int SETUP_EARLY_PLAN_WORDS = 19;
   localparam int SETUP_EARLY_SATURATION_FIRST = 22;
   localparam int SETUP_EARLY_SATURATION_COUNT = 23;
-  localparam int SETUP_REJECTED_COUNT = 24;
-  localparam int SETUP_REJECTED = 25;
+  localparam int SETUP_CLAMP_CASE = 24;
+  localparam int SETUP_REJECTED_COUNT = 25;
+  localparam int SETUP_REJECTED = 26;
 
   // Ports
   logic clk = 1'b0;
@@ -188,6 +192,7 @@ module dauntless_tb;
   bit frame_record [MAX_FRAMES];
   bit frame_accepted [MAX_FRAMES];
   longint frame_in_first [MAX_FRAMES];
+  longint frame_out_first [MAX_FRAMES];
   int send_queue [$];
   int output_queue [$];
 
@@ -209,6 +214,7 @@ module dauntless_tb;
   int group_max = 0;
   int group_size = 0;
   bit group_single = 1'b0;
+  bit group_pressed = 1'b0;
   bit sink_stopped = 1'b0;
   bit drain_window = 1'b0;
   longint drain_target = 0;
@@ -238,6 +244,8 @@ module dauntless_tb;
   bit stall_check = 1'b0;
   real out_rate_max = 0.0;
   int latency_margin_min = 1 << 30;
+  int bound_excess_max = 0;
+  int bound_excess_serial = -1;
   int frames_checked = 0;
   int latency_checked = 0;
   int preset_release_edges = 2;
@@ -367,6 +375,7 @@ module dauntless_tb;
   function automatic void accept_beat();
     int serial;
     int n;
+    bit drained;
     bit exempt;
     serial = source_serial;
 
@@ -380,17 +389,21 @@ module dauntless_tb;
       frame_bound[serial] = -1;
       if (frame_kind[serial] == GOOD) begin
         n = case_n(frame_case[serial]);
-        exempt = source_spacing != 2 || drain_window || sink_stopped || sink_mode != SINK_READY;
+        // The backlog has drained once every sample held when the sink resumed has left
+        drained = !drain_window || (!sink_stopped && beats_out >= drain_target);
+        exempt = source_spacing != 2 || !drained || sink_stopped || sink_mode != SINK_READY;
         if (held == 0) begin
           group_max = n;
           group_size = n;
           group_single = 1'b1;
+          group_pressed = 1'b0;
         end else begin
           if (n > group_max) group_max = n;
           if (n != group_size) group_single = 1'b0;
         end
+        // After back-pressure only the mixed-size bound applies until the engine is empty
         if (!exempt) begin
-          if (held == 0 || group_single) frame_bound[serial] = 4 * n + LATENCY_BASE;
+          if (held == 0 || (group_single && !group_pressed)) frame_bound[serial] = 4 * n + LATENCY_BASE;
           else frame_bound[serial] = 4 * group_max + LATENCY_BASE + L_MIX;
         end
         output_queue.push_back(serial);
@@ -414,8 +427,12 @@ module dauntless_tb;
     holding = s_axis_tvalid && !accepted;
 
     // Measure stalls of an offered beat
-    if (s_axis_tvalid && !s_axis_tready) stall_run++;
-    else stall_run = 0;
+    if (s_axis_tvalid && !s_axis_tready) begin
+      stall_run++;
+    end else begin
+      if (stall_check && stall_run > STALL_LIMIT) $display("[%0t]   s_axis_tready was low for %0d cycles", $realtime, stall_run);
+      stall_run = 0;
+    end
     if (stall_run > stall_max) stall_max = stall_run;
     if (stall_check && stall_run == STALL_LIMIT + 1)
       report_error($sformatf("s_axis_tready low for more than %0d cycles with beat %0d of transform %0d offered",
@@ -474,6 +491,7 @@ module dauntless_tb;
       end
       sink_stopped = 1'b1;
       drain_window = 1'b1;
+      if (held > 0) group_pressed = 1'b1;
       out_clean = 1'b0;
     end else if (sink_stopped) begin
       sink_stopped = 1'b0;
@@ -524,7 +542,12 @@ module dauntless_tb;
       out_first_seen = 1'b1;
       out_clean = !drain_window && !sink_stopped && sink_mode == SINK_READY;
       latency = int'(cycle - frame_in_first[serial]);
+      frame_out_first[serial] = cycle;
       if (frame_bound[serial] >= 0) latency_checked++;
+      if (frame_bound[serial] >= 0 && latency - frame_bound[serial] > bound_excess_max) begin
+        bound_excess_max = latency - frame_bound[serial];
+        bound_excess_serial = serial;
+      end
       if (frame_bound[serial] >= 0 && latency > frame_bound[serial])
         report_error($sformatf("transform %0d (N=%0d) latency %0d cycles over its bound %0d",
                                serial, n, latency, frame_bound[serial]));
@@ -610,6 +633,7 @@ module dauntless_tb;
     hold_valid = 1'b0;
     held = 0;
     group_max = 0;
+    group_pressed = 1'b0;
     sink_stopped = 1'b0;
     drain_window = 1'b0;
     frames_done = 0;
@@ -636,6 +660,7 @@ module dauntless_tb;
     frame_record[serial] = 1'b0;
     frame_accepted[serial] = 1'b0;
     frame_in_first[serial] = 0;
+    frame_out_first[serial] = 0;
     return serial;
   endfunction
 
@@ -1304,6 +1329,8 @@ module dauntless_tb;
     int target;
     int stop_cycles [2] = '{10000, 20000};
     int mixed [8] = '{0, 6, 10, 13, 3, 8, 11, 14};
+    int pressed [10] = '{47, 28, 18, 50, 37, 46, 42, 19, 49, 50};
+    int serials [10];
     set_enable(1'b1);
     next = 0;
     for (int round = 0; round < 2; round++) begin
@@ -1386,7 +1413,69 @@ module dauntless_tb;
     void'(send(low_case(50)));
     wait_idle();
     sink_mode = SINK_READY;
+
+    // Stop the sink early in a mixed run, then hold the later transforms to the mixed-size bound
+    $display("[%0t] sink stopped for %0d cycles, %0d cycles into ten mixed transforms", $realtime, PRESSED_STOP, PRESSED_START);
+    foreach (pressed[position])
+      serials[position] = send(position % 2 == 0 ? qpsk_case(pressed[position]) : low_case(pressed[position]));
+    while (!frame_accepted[serials[0]]) @(posedge clk);
+    while (cycle < frame_in_first[serials[0]] + PRESSED_START) @(posedge clk);
+    sink_mode = SINK_STOPPED;
+    wait_clk(PRESSED_STOP);
+    $display("  engine holds %0d samples as the sink resumes", held);
+    sink_mode = SINK_READY;
+    wait_idle();
+    foreach (serials[position]) begin
+      if (frame_bound[serials[position]] >= 0)
+        $display("  N=%0d: latency %0d cycles, bound %0d", case_n(frame_case[serials[position]]),
+                 frame_out_first[serials[position]] - frame_in_first[serials[position]], frame_bound[serials[position]]);
+      else if (position >= 7)
+        report_error($sformatf("transform %0d (N=%0d) after the drained backlog has no latency bound", serials[position],
+                               case_n(frame_case[serials[position]])));
+    end
     check_counters("back-pressure");
+  endtask
+
+  // Short transforms held behind a large one, from reset
+  task automatic frame_limit_burst(input int size_index, input int rounds);
+    int serial;
+    longint first_cycle;
+    stall_max = 0;
+    bound_excess_max = 0;
+    bound_excess_serial = -1;
+    for (int round = 0; round < rounds; round++) begin
+      void'(send(round % 2 == 0 ? qpsk_case(SIZE_COUNT - 1) : low_case(SIZE_COUNT - 1)));
+      for (int count = 0; count < 15; count++) void'(send(count % 2 == 0 ? qpsk_case(size_index) : low_case(size_index)));
+    end
+    serial = send(rounds % 2 == 0 ? qpsk_case(SIZE_COUNT - 1) : low_case(SIZE_COUNT - 1));
+    wait_idle();
+    $display("  last 3,240: latency %0d cycles, bound %0d", frame_out_first[serial] - frame_in_first[serial], frame_bound[serial]);
+    if (bound_excess_serial >= 0)
+      $display("  worst transform %0d (N=%0d): latency %0d cycles, %0d over its bound", bound_excess_serial,
+               case_n(frame_case[bound_excess_serial]), frame_out_first[bound_excess_serial] - frame_in_first[bound_excess_serial],
+               bound_excess_max);
+    $display("  longest input stall %0d cycles", stall_max);
+  endtask
+
+  task automatic test_frame_limit();
+    set_enable(1'b1);
+    stall_check = 1'b1;
+    $display("[%0t] 3,240, fifteen of 24, then 3,240", $realtime);
+    frame_limit_burst(1, 1);
+
+    // Start the second case from a core reset, which keeps ENABLE and the twiddles
+    stall_check = 1'b0;
+    between_clk_edges();
+    rst_n = 1'b0;
+    forget_engine();
+    wait_pclk(6);
+    release_core_reset();
+    wait_pclk(SNAPSHOT_AGE + 8);
+    check_default_entry(SIZE_COUNT - 1, "table entry after rst_n");
+    stall_check = 1'b1;
+    $display("[%0t] 3,240 then fifteen of 12, three times over, then 3,240", $realtime);
+    frame_limit_burst(0, 3);
+    check_counters("frame limit");
   endtask
 
   // Malformed transforms and saturation
@@ -1637,6 +1726,25 @@ module dauntless_tb;
     set_enable(1'b1);
     void'(send(qpsk_case(size_index)));
     wait_idle();
+
+    // Full-scale frame with a gain of 65,535 on entry 0
+    // Rounding carries the read-out past W bits here, so the sample must clamp and count as saturated.
+    $display("[%0t] gain of 65,535 on size index 0 with a full-scale frame", $realtime);
+    disable_and_wait_load();
+    apb_write(REG_STATUS, STATUS_SAT);
+    apb_check(REG_STATUS, 32'h0, STATUS_SAT, "STATUS.SAT before the read-out clamp");
+    stage_plan(table_words[0], table_words[1], {16'hFFFF, table_words[2][15:0]});
+    apb_write(REG_PLAN_COMMIT, 32'h0);
+    check_entry(0, table_words[0], table_words[1], {16'hFFFF, table_words[2][15:0]}, "entry 0 with a gain of 65,535");
+    set_enable(1'b1);
+    void'(send(int'(setup_words[SETUP_CLAMP_CASE])));
+    wait_idle();
+    check_counters("read-out clamp");
+    apb_check(REG_STATUS, STATUS_SAT, STATUS_SAT, "STATUS.SAT after the read-out clamp");
+    disable_and_wait_load();
+    commit_default(0);
+    check_default_entry(0, "entry 0 put back after the read-out clamp");
+    set_enable(1'b1);
 
     // Twiddle writes while the engine drains
     $display("[%0t] twiddle writes while disabled and busy", $realtime);
@@ -1889,7 +1997,8 @@ module dauntless_tb;
       "workload": watchdog_cycles = 700000;
       "review_pairs": watchdog_cycles = 250000;
       "review_sweep": watchdog_cycles = 300000;
-      "backpressure": watchdog_cycles = 300000;
+      "backpressure": watchdog_cycles = 350000;
+      "frame_limit": watchdog_cycles = 250000;
       default: watchdog_cycles = 150000;
     endcase
 
@@ -1905,6 +2014,7 @@ module dauntless_tb;
         "backpressure": test_backpressure();
         "errors": test_errors();
         "sensor": test_sensor();
+        "frame_limit": test_frame_limit();
         default: report_error($sformatf("unknown test '%s'", test_name));
       endcase
     end

@@ -36,6 +36,10 @@ TWIDDLE_OFFSET = (-300, 200)
 SHIFT_PLAN_INDEX = 21
 EARLY_STAGE = 2
 EARLY_FRAMES = 12
+CLAMP_GAIN = 0xFFFF
+CLAMP_SAMPLE = (32767, 0)
+# Sample 0 and exponent of that frame at W = 14, where the read-out clamps to 8,191
+CLAMP_EXPECTED = {14: ((24572, 0), 3)}
 
 SETUP_FIELDS = (
     "case_count",
@@ -62,6 +66,7 @@ SETUP_FIELDS = (
     "early_plan_shift_gain",
     "early_saturation_first",
     "early_saturation_count",
+    "clamp_case",
     "rejected_count",
 )
 
@@ -467,6 +472,16 @@ def main():
             raise RuntimeError(f"early saturation case does not saturate: {note}")
         print(f"  {note}")
     setup["early_saturation_count"] = len(cases.descriptors) - setup["early_saturation_first"]
+
+    # Gain of 65,535 on entry 0, where rounding carries the read-out of a full-scale frame past W bits
+    clamp_table = list(table)
+    clamp_table[0] = dict(table[0], gain=CLAMP_GAIN)
+    setup["clamp_case"], result = cases.add([CLAMP_SAMPLE] * table[0]["n"], 0,
+                                            "read-out clamp N=12 gain 65535", table=clamp_table)
+    expected = CLAMP_EXPECTED.get(MANTISSA_W, (tuple(result["out"][0]), result["exponent"]))
+    if not result["saturated"] or (tuple(result["out"][0]), result["exponent"]) != expected:
+        raise RuntimeError(f"read-out clamp case gives {result['out'][0]}, E = {result['exponent']}")
+    print(f"  read-out clamp: sample 0 {result['out'][0]}, E = {result['exponent']}")
 
     # Rejected plans
     rejected = rejected_plans()
