@@ -216,6 +216,7 @@ module dauntless_tb;
   bit group_single = 1'b0;
   bit group_pressed = 1'b0;
   bit sink_stopped = 1'b0;
+  bit pressed_since_empty = 1'b0;
   bit drain_window = 1'b0;
   longint drain_target = 0;
   longint beats_out = 0;
@@ -430,11 +431,12 @@ module dauntless_tb;
     if (s_axis_tvalid && !s_axis_tready) begin
       stall_run++;
     end else begin
-      if (stall_check && stall_run > STALL_LIMIT) $display("[%0t]   s_axis_tready was low for %0d cycles", $realtime, stall_run);
+      if (stall_check && !pressed_since_empty && stall_run > STALL_LIMIT) $display("[%0t]   s_axis_tready was low for %0d cycles", $realtime, stall_run);
       stall_run = 0;
     end
     if (stall_run > stall_max) stall_max = stall_run;
-    if (stall_check && stall_run == STALL_LIMIT + 1)
+    // The stall limit holds while the sink has been ready since the engine last held no sample
+    if (stall_check && !pressed_since_empty && stall_run == STALL_LIMIT + 1)
       report_error($sformatf("s_axis_tready low for more than %0d cycles with beat %0d of transform %0d offered",
                              STALL_LIMIT, source_beat, source_serial));
 
@@ -484,6 +486,8 @@ module dauntless_tb;
 
   // Back-pressure bookkeeping
   function automatic void track_sink();
+    if (held == 0) pressed_since_empty = 1'b0;
+    if (!m_axis_tready && held > 0) pressed_since_empty = 1'b1;
     if (!m_axis_tready) begin
       if (!sink_stopped) begin
         foreach (output_queue[position])
