@@ -1443,7 +1443,6 @@ module dauntless_tb;
   // Short transforms held behind a large one, from reset
   task automatic frame_limit_burst(input int size_index, input int rounds);
     int serial;
-    longint first_cycle;
     stall_max = 0;
     bound_excess_max = 0;
     bound_excess_serial = -1;
