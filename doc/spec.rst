@@ -425,11 +425,16 @@ lengths differ by nine cycles, both starting and ending at the same phase of
 pclk against clk, and checks that its first input beat and its first and last
 output beats come in the same cycles after release.
 
-The run ``frame_limit`` sends 3,240, fifteen transforms of 24 and 3,240, and
-after a core reset three bursts of 3,240 and fifteen of 12, followed by 3,240.
-It checks every latency bound and the input stall limit. The design misses both
-in this run, so it is not one of the sign-off runs, and you start it by name
-(``tb/run_bench.sh frame_limit``).
+Two runs hold the design to bounds that it misses, so they are not sign-off
+runs, and you start them by name (``tb/run_bench.sh frame_limit
+mixed_latency``). The run ``frame_limit`` sends 3,240, fifteen transforms of 24
+and 3,240, and after a core reset three bursts of 3,240 and fifteen of 12,
+followed by 3,240, and checks every latency bound and the input stall limit.
+The run ``mixed_latency`` holds every transform that does not enter an empty
+engine or belong to a run of one size to 4·N\ :sub:`max` + 72, the other runs
+to 4·N\ :sub:`max` + 72 + L\ :sub:`mix`. It sends 3,240, 3,072, 3,240, then
+3,000, 2,916, 3,000, then 1,944, 1,500, 1,944, 1,920, then 144 then 120, and
+2,916, 1,500, then 2,916 and 2,880 three times, each from an empty engine.
 
 Every run of the testbench also checks the SRAM macros at their pins. The
 bench defines ``MACRO_CHECKS``, and each of the project's SRAM macro models then

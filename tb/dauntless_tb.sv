@@ -217,6 +217,9 @@ module dauntless_tb;
   bit group_pressed = 1'b0;
   bit sink_stopped = 1'b0;
   bit pressed_since_empty = 1'b0;
+
+  // Mixed-size excess allowed over 4 N_max + 72, 0 in the run that holds the plan's bound
+  int mix_allowance = L_MIX;
   bit drain_window = 1'b0;
   longint drain_target = 0;
   longint beats_out = 0;
@@ -405,7 +408,7 @@ module dauntless_tb;
         // After back-pressure only the mixed-size bound applies until the engine is empty
         if (!exempt) begin
           if (held == 0 || (group_single && !group_pressed)) frame_bound[serial] = 4 * n + LATENCY_BASE;
-          else frame_bound[serial] = 4 * group_max + LATENCY_BASE + L_MIX;
+          else frame_bound[serial] = 4 * group_max + LATENCY_BASE + mix_allowance;
         end
         output_queue.push_back(serial);
       end
@@ -1481,6 +1484,47 @@ module dauntless_tb;
     check_counters("frame limit");
   endtask
 
+  // Mixed sizes against 4 N_max + 72, from an empty engine each
+  task automatic test_mixed_latency();
+    mix_allowance = 0;
+    set_enable(1'b1);
+    stall_check = 1'b1;
+
+    $display("[%0t] 3,240, 3,072, 3,240", $realtime);
+    void'(send(qpsk_case(52)));
+    void'(send(low_case(51)));
+    void'(send(qpsk_case(52)));
+    wait_idle();
+
+    $display("[%0t] 3,000, 2,916, 3,000", $realtime);
+    void'(send(qpsk_case(50)));
+    void'(send(qpsk_case(49)));
+    void'(send(low_case(50)));
+    wait_idle();
+
+    $display("[%0t] 1,944, 1,500, 1,944, 1,920", $realtime);
+    void'(send(qpsk_case(42)));
+    void'(send(qpsk_case(36)));
+    void'(send(low_case(42)));
+    void'(send(qpsk_case(41)));
+    wait_idle();
+
+    $display("[%0t] 144 then 120", $realtime);
+    void'(send(qpsk_case(9)));
+    void'(send(qpsk_case(8)));
+    wait_idle();
+
+    $display("[%0t] 2,916, 1,500, then 2,916 and 2,880 three times", $realtime);
+    void'(send(qpsk_case(49)));
+    void'(send(low_case(36)));
+    for (int count = 0; count < 3; count++) begin
+      void'(send(count % 2 == 0 ? qpsk_case(49) : low_case(49)));
+      void'(send(count % 2 == 0 ? low_case(48) : qpsk_case(48)));
+    end
+    wait_idle();
+    check_counters("mixed latency");
+  endtask
+
   // Malformed transforms and saturation
   task automatic test_errors();
     int first;
@@ -2002,6 +2046,7 @@ module dauntless_tb;
       "review_sweep": watchdog_cycles = 300000;
       "backpressure": watchdog_cycles = 350000;
       "frame_limit": watchdog_cycles = 250000;
+      "mixed_latency": watchdog_cycles = 250000;
       default: watchdog_cycles = 150000;
     endcase
 
@@ -2018,6 +2063,7 @@ module dauntless_tb;
         "errors": test_errors();
         "sensor": test_sensor();
         "frame_limit": test_frame_limit();
+        "mixed_latency": test_mixed_latency();
         default: report_error($sformatf("unknown test '%s'", test_name));
       endcase
     end

@@ -37,7 +37,7 @@ EOF
 )"
 
 # Runs that the design does not pass yet, outside sign-off and run only by name
-misses=("+test=frame_limit")
+misses=("+test=frame_limit" "+test=mixed_latency")
 
 # Arguments starting with + are runs of their own, others pick runs by name
 if [ $# -gt 0 ]; then
