@@ -469,8 +469,17 @@ The RTL is frozen at commit cc744aa, and the outline above was derived from
 its routed layout. A later RTL change needs a reason from a report, a review
 or a failing test, and its commit names that reason.
 
-One change followed the freeze. The input limit's headroom rose from 160 to 232
-samples, because the cycle model and a simulation of the RTL held
-``s_axis_tready`` low for 27 and 29 cycles on a sequence of repeated short holds
-(design review row 16). It changes one constant and adds 33 cells in
-synthesis, and the outline stays as derived.
+Changes after the freeze, each with its reason:
+
+* The input limit's headroom rose from 160 to 232 samples, because the cycle
+  model and a simulation of the RTL held ``s_axis_tready`` low for 27 and 29
+  cycles on a sequence of repeated short holds (design review row 16).
+* The read-out clamps to W bits and reports the clamp, because at W = 14 a gain
+  of 65,535 on full-scale samples wrapped the rounded value and left
+  ``STATUS.SAT`` at 0 (a failing bench check).
+* After back-pressure the input limit stays at 2·N\ :sub:`max` until the engine
+  holds no sample, because the allowance above it came back once the backlog
+  had drained and later transforms missed their latency bound (a failing bench
+  check).
+
+The outline stays as derived, and the routed layout keeps 56% utilization.
