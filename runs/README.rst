@@ -27,10 +27,12 @@ Date        Commit   Stage reached             WNS (ps)   TNS (ps)   Hold    Ove
 2026-12-21  1056fc2  detailed route, repair    +17.2      0          +10.2   0         0      52,507      2026-12-21-grid-and-headroom.rst
 2026-12-22  2bb9f4c  detailed route, repair    +17.2      0          +10.2   0         0      52,507      2026-12-22-fourth-signoff.rst
 2026-12-22  f2207ed  detailed route, repair    +17.2      0          +10.2   0         0      52,507      2026-12-22-fifth-signoff.rst
+2026-12-23  90a4480  global route, repair      +19.1      0          +8.8    0 (3)     \-     52,180      2026-12-23-eighth-signoff.rst
+2026-12-23  90a4480  detailed route, repair    +10.7      0          +10.4   0         0      52,492      2026-12-23-eighth-signoff.rst
 ==========  =======  ========================  =========  =========  ======  ========  =====  ==========  ===============================
 
 (1) By synthesis's own path report with ideal clocks and fan-out wires. (2)
-Synthesized cell area, macros included. (3) Two or three
+Synthesized cell area, macros included. (3) Two or three (39 at 90a4480)
 global routing edges exceed the router's adjusted capacity, none its real one. The 7fb34ca
 row used the outline of 387.1 x 257.0 µm before it was committed.
 
@@ -45,7 +47,9 @@ f2207ed; the first ``SIGNOFF PASS``) and 2026-12-22-sixth-signoff.rst (the
 same layout at cb3b2f7, with the faster bench, and the bench checks of b5f9784,
 which moves the SRAM use checks into the main bench) and
 2026-12-23-seventh-signoff.rst (the same layout at cd6da76, with that bench,
-and the bench checks of 91c3480 and b6b780f). Records of runs that judge no layout:
+and the bench checks of 91c3480 and b6b780f) and
+2026-12-23-eighth-signoff.rst (the new layout of 90a4480, with the read-out
+clamp, the input limit after back-pressure and the sensor's fast view). Records of runs that judge no layout:
 2026-12-22-mutant-survivors.rst (the third attempt at the five mutants that
 sign-off's check leaves alive), 2026-12-22-review-draws.rst (mutants and DRC
 windows drawn with other seeds) and 2026-12-22-memory-monitor.rst (the SRAM

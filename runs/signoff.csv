@@ -3,16 +3,16 @@ dauntless,bench_cycles,157157
 dauntless,bench_latency_margin_cycles,18
 dauntless,bench_out_cycles_per_sample,2
 dauntless,bench_stall_cycles_max,0
-dauntless,cell_area_um2,30228.1
+dauntless,cell_area_um2,30213.2
 dauntless,core_area_um2,93144
 dauntless,die_area_um2,95855.7
 dauntless,excepted_endpoints,1204
 dauntless,exceptions,20
-dauntless,hold_slack_ns,0.009907
+dauntless,hold_slack_ns,0.01012
 dauntless,max_delays_ns,14.8889
 dauntless,period_ns,0.8889
-dauntless,power_mw,151.48
-dauntless,setup_slack_ns,0.027069
-dauntless,synth_cells,153135
-dauntless,timed_endpoints,176780
-dauntless,wire_length_um,1.4342e+06
+dauntless,power_mw,152.327
+dauntless,setup_slack_ns,0.017543
+dauntless,synth_cells,152780
+dauntless,timed_endpoints,176792
+dauntless,wire_length_um,1.42777e+06

@@ -12,83 +12,100 @@ ASAP7, with 20 SRAMs and a thermal and droop sensor macro.
 
 ## Targets and results
 
-The RTL was frozen at commit cc744aa and changed once after that, in commit
-1056fc2, to raise the input headroom (see the specification's section "RTL
-freeze"). Layout figures come from the layout of commit 1056fc2 (outline
-379.3 x 252.72 µm), built by `make gds` and rebuilt from an empty build folder
-at commits 2bb9f4c and f2207ed with the same result. The sign-off figures come
-from the seventh whole sign-off run, at commit cd6da76 on that layout, which
-gave `SIGNOFF PASS` (runs/2026-12-23-seventh-signoff.rst, figures in
-runs/signoff.csv, equal to the fifth and sixth runs'). Commits 91c3480 and
-b6b780f changed only the bench, its generated table patterns and the documents
-after it, and sign-off's design, bench, coverage and mutants checks passed on
-them. `MANTISSA_W` is 14.
+The RTL was frozen at commit cc744aa and changed after that as the
+specification's section "RTL freeze" lists: the input headroom (commit
+1056fc2), and the read-out clamp and the input limit after back-pressure
+(commits 4b05600, d783002 and 90a4480). The sensor's fast timing view gives its
+outputs 0 ns after the clock since commit e5846a1. Layout figures come from the
+layout of commit 90a4480 (outline 379.3 x 252.72 µm), built by `make gds` from
+an empty build folder. The sign-off figures come from the eighth whole sign-off
+run, at commit 2eaecc8 on that layout, which gave `SIGNOFF PASS dauntless: 28 passed`
+(runs/2026-12-23-eighth-signoff.rst, figures in runs/signoff.csv). Later commits
+change only documents and run records. `MANTISSA_W` is 14.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Clock, setup at SS 0.63 V 100 C, 5% derate | 888.9 ps, slack ≥ 0 | +27.1 ps in sign-off (+17.2 ps in the flow), TNS 0; both modes pass at every corner | `make gds`, sign-off `slack`, `corners` |
-| Hold at SS, TT and FF | slack ≥ 0 | +9.9 ps at FF in sign-off (+10.2 ps in the flow) | sign-off `slack` |
+| Clock, setup at SS 0.63 V 100 C, 5% derate | 888.9 ps, slack ≥ 0 | +17.5 ps in sign-off (+10.7 ps in the flow), TNS 0; both modes pass at every corner | `make gds`, sign-off `slack`, `corners` |
+| Hold at SS, TT and FF | slack ≥ 0 | +10.1 ps at FF in sign-off (+10.4 ps in the flow), with the sensor's outputs 0 ns after its clock in the fast view | sign-off `slack` |
 | Throughput | 2.0 cycles a sample | 2.000 | bench `workload`, `out_cycles_per_sample` |
-| Bench run time | under 40 s for all runs | 35.9 s for the nine runs at b6b780f beside one 4-thread check (34.3 s at b5f9784 on a machine nearly idle; 42 s to 50 s inside sign-off runs that shared the machine) | `tb/run_bench.sh`, sign-off `bench` |
-| Input stall, sink ready | ≤ 8 cycles | 0 in the workload, 2 in `review_pairs` | bench `workload`, `review_pairs` |
-| Latency from an empty engine | ≤ 4N + 72 cycles | 4N + 54 (margin 18) | bench `workload`, `latency_margin_cycles` |
+| Bench run time | under 40 s for all runs | **missed**: 39.5 s for the nine runs at 2eaecc8 beside one single-thread timing run, 50 s inside the eighth sign-off run, so the limit is missed on a shared machine | `tb/run_bench.sh`, sign-off `bench` |
+| Input stall, sink ready since the engine last held no sample | ≤ 8 cycles | 0 in the workload, 2 in `review_pairs`; **missed** where short transforms held behind a large one reach the frame limit: 5,766 cycles for 3,240 and fifteen of 12, three times, then 3,240 | bench `workload`, `review_pairs`, `frame_limit` (fails) |
+| Latency, transform into an empty engine or of a one-size run from empty | ≤ 4N + 72 cycles | 4N + 54 (margin 18) | bench `workload`, `latency_margin_cycles` |
+| Latency, every other transform, output not back-pressured | ≤ 4N + 72 cycles (requirements), 4·Nmax + 72 (plan) | **missed**: up to 4·Nmax + 370 (298 over) where the frame limit stops no read, in the bench and the cycle model; up to 12,395 cycles over in the bench where it does (3,240 after bursts of 12). The sign-off runs hold 4·Nmax + 72 + 342 | bench `mixed_latency` and `frame_limit` (both fail), doc/tables/timing_cases.rst |
+| Latency after back-pressure, once the backlog has drained | the bound above | 12,179 cycles for the 3,000 that the sink's 20,000-cycle stop left behind, against 4·Nmax + 72 + 342 = 12,414 and 4·Nmax + 72 = 12,072 | bench `backpressure` |
 | SQNR, full-scale QPSK, every size | ≥ 50 dB | 54.4 dB at W = 14 (60.2 dB at W = 16) | `model/`, doc/tables/size_table.rst |
-| Utilization, routed | 56% within 1 point | 56.4% (52,507 µm² in a 93,144 µm² core) | `make check_final` |
-| Cells | ≤ 153,000 (1.5 × 102,000 planned) | 152,838 counted (153,135 synthesized, 41,575 registers) | sign-off `size` |
-| SLVT share | ≤ 35% of cells | 16.3% | `make check_final` |
-| Maximum slew | ≤ 0.32 ns | 0.292 ns at SS | sign-off `electrical` |
-| Static IR drop | ≤ 3%, ≤ 1.5% at the sensor | 1.16% on VDD and on VSS; 0.27% and 0.28% at the sensor's pins | sign-off `ir`, `make ir` |
-| DRC, LVS | clean | DRC: 0 violations on the 198 of 988 windows drawn; 0 on each of ten more draws, 614 windows together (runs/2026-12-22-review-draws.rst). LVS: clean | sign-off `drc`, `lvs` |
+| Utilization, routed | 56% within 1 point | 56.4% (52,492 µm² in a 93,144 µm² core) | `make check_final` |
+| Cells | ≤ 153,000 (1.5 × 102,000 planned) | 152,415 counted (152,780 synthesized, 41,578 registers) | sign-off `size` |
+| SLVT share | ≤ 35% of cells | 14.4% | `make check_final` |
+| Maximum slew | ≤ 0.32 ns | 0.290 ns at SS | sign-off `electrical` |
+| Static IR drop | ≤ 3%, ≤ 1.5% at the sensor | 1.15% on VDD and 1.16% on VSS; 0.27% and 0.28% at the sensor's pins | sign-off `ir`, `make ir` |
+| DRC, LVS | clean | DRC: 0 violations on the 198 of 988 windows drawn (markers of the 16 rules that stock blocks break too are not judged). LVS: clean | sign-off `drc`, `lvs` |
 | Signals on M1–M7 | M8/M9 power only | met | `make check_final` |
-| Scan | 16 chains, flushed | 16 chains of 1,918 to 2,696 flops, all flushed, sensor and SRAM enables low in shift | `make scan` |
-| Mutants | 26 of 30 | 26 of 30 by the main bench alone, which is what counts at a release (control 18 of 20); review draws with seeds 2, 3 and 4 catch 27, 28 and 28 | sign-off `mutants` at b6b780f (runs/2026-12-23-seventh-signoff.rst) |
-| Coverage | 90% lines and branches | 99.8% and 99.0% | sign-off `coverage` |
+| Scan | 16 chains, flushed | 16 chains of 1,918 to 2,696 flops, 41,574 flops, all flushed, sensor and SRAM enables low in shift | `make scan` |
+| Mutants | 26 of 30 | 26 of 30 (control 18 of 20), survivors 1, 7, 10 and 13 as before | sign-off `mutants` |
+| Coverage | 90% lines and branches | 99.8% of lines (2,074 of 2,079) and 98.8% of branches (855 of 865) | sign-off `coverage` |
 
 ## State
 
-Signed off: the seventh whole sign-off run, at commit cd6da76, gave
-`SIGNOFF PASS dauntless: 28 passed` (runs/2026-12-23-seventh-signoff.rst). Every
-check that applies passed, among them size, bench, coverage, mutants,
-equivalence, the register compare, crossings, grid, gate-level simulation,
-DRC, LVS, power, static drop, electrical limits, slack, corners, clocks and
-routing. The project's own checks in `make signoff` passed with it: the
-floorplan and scan check, the scan flush of the 16 chains, the four-state
-reset check and the drop at the sensor's pins. Commits 91c3480 and b6b780f
-then added bench checks; they change no design file, and the checks that read
-the bench passed on them, each on its own: design, bench, coverage and
-mutants on both, gate-level simulation on both. No whole run has been made
-at b6b780f.
+Signed off: the eighth whole sign-off run, at commit 2eaecc8 on the layout of
+commit 90a4480, gave `SIGNOFF PASS dauntless: 28 passed` (runs/2026-12-23-eighth-signoff.rst). Every check
+that applies passed, among them size, bench, coverage, mutants, equivalence,
+the register compare, crossings, grid, gate-level simulation, DRC, LVS, power,
+static drop, electrical limits, slack, corners, clocks and routing. The
+project's own checks in `make signoff` passed with it: the floorplan and scan
+check, the scan flush of the 16 chains, the four-state reset check and the drop
+at the sensor's pins. The sign-off runs of the bench hold mixed sizes to
+4·Nmax + 72 + 342, not to the plan's 4·Nmax + 72, which the design misses (see
+Open).
 
 Closed: the specification, interface and review (doc/), the bit-true and cycle
 models (model/), the full RTL at full size (rtl/), the self-checking
-testbench, whose nine runs pass bit-exactly against the model and check the
-SRAM macros' use at their pins in every run (`tb/memory_monitor.sv`, held by the
-SRAM models), and the flow from synthesis to GDS: 16 scan chains stitched by
-place and flushed on the routed netlist, clock trees for `clk` and `pclk`,
-routing on M2 to M7 with no DRC marker, slew and timing repair on extracted
-wires with the test inputs free, fill, the GDS merge and the hand-off views,
-in an outline derived from the routed area. Every bench run also checks that an
-idle engine and a core in reset read no SRAM, and the core reset run checks
-that the cycles after a reset do not depend on what came before it. The slow
-and fast hand-off timing models were read: the fast one holds the fast
-corner's clock-to-output delays.
+testbench, whose nine sign-off runs pass bit-exactly against the model and
+check the SRAM macros' use at their pins in every run (`tb/memory_monitor.sv`,
+held by the SRAM models), and the flow from synthesis to GDS: 16 scan chains
+stitched by place and flushed on the routed netlist, clock trees for `clk` and
+`pclk`, routing on M2 to M7 with no DRC marker, slew and timing repair on
+extracted wires with the test inputs free, fill, the GDS merge and the hand-off
+views, in an outline derived from the routed area. The read-out clamps at W
+bits and reports the clamp to `SAT_COUNT` and `STATUS.SAT`; after back-pressure
+the input limit stays at 2·Nmax until the engine holds no sample, and the
+transforms after the backlog meet 4·Nmax + 72 + 342; the sensor's fast view
+gives its outputs 0 ns after the clock, so sign-off times hold on the sensor's
+capture flops without credit. Each of these has a bench check that failed
+before the change.
 
-Open: the four mutants that survive the default draw (1, 7, 10 and 13) keep
-the reasons of runs/2026-12-22-mutant-survivors.rst, which rest on reading and
-port comparison, not on a proof. Review draws with other seeds found gaps in
-the bench, which now have tests (runs/2026-12-22-review-draws.rst,
-runs/2026-12-22-fifth-signoff.rst, runs/2026-12-23-seventh-signoff.rst); draws
-2, 3 and 4 now pass, and their survivors are read as invisible at the ports,
-again without a proof. Beside other runs the bench goes over 40 s (42 s to 50 s were noted inside sign-off runs that shared the machine, 55 s in the seventh whole run). Also open: the mixed-size
-latency bound for a burst of more than fourteen 12-point transforms between two
-3,240-point ones, which reaches the limit of sixteen transforms in flight
-(design review row 13). Listed weaknesses: a twiddle write of word 0 in test
-mode changes the pair 0 copy that each twiddle generator keeps in flip-flops
-but no SRAM table, so the twiddles must be loaded again after it
+Open, and missed against the requirements:
+
+- Mixed-size latency. The plan's bound 4·Nmax + 72 for a transform that does
+  not enter an empty engine or belong to a one-size run is missed by up to 298
+  cycles while the reads keep up with the input (stage delays that cannot all
+  grow with N, and the minimum holds of the SRAM stages). The bench run
+  `mixed_latency` checks the bound and fails; the cycle model's timing cases
+  miss it in 15 of 25 cases.
+- Frame limit. Fifteen short transforms held behind a large one reach the limit
+  of sixteen transforms in flight. The reads stop, a later large transform
+  misses the latency bound by thousands of cycles (5,454 over
+  4·Nmax + 72 + 342 for 3,240, fifteen of 24, 3,240), and three such bursts
+  hold `s_axis_tready` low for 5,766 cycles. The bench run `frame_limit` fails.
+  Covering every held transform needs per-frame state for about 270 transforms
+  in each SRAM stage and in the output unit, which the cell limit (152,415 of
+  153,000 counted) leaves no room for without a redesign of that state
+  (design review row 13).
+- Bench run time: 39.5 s near idle, 50 s inside the sign-off run, against 40 s.
+
+Also open: the four mutants that survive the default draw (1, 7, 10 and 13)
+keep the reasons of runs/2026-12-22-mutant-survivors.rst, which rest on reading
+and port comparison, not on a proof; review draws with other seeds were last
+run on the RTL of 1056fc2 (runs/2026-12-22-review-draws.rst,
+runs/2026-12-23-seventh-signoff.rst). Listed weaknesses: a twiddle write of
+word 0 in test mode changes the pair 0 copy that each twiddle generator keeps
+in flip-flops but no SRAM table, so the twiddles must be loaded again after it
 (doc/interface.rst, "Test mode"); the DRC check draws 198 of the die's 988
-windows, and ten review draws reach 614 together, so the rest of the die has no
-DRC result; the SRAM paths are timed with typical views only, and power and
-drop are estimates.
+windows; the SRAM paths are timed with typical views only; the sensor's fast
+view also serves setup at the fast corner with 0 ns, so setup on its outputs
+is checked only at the slow and typical corners; power and drop are estimates.
+No earlier ECO script or metal-fix patch exists; `flow/eco.tcl` is a stage of
+every layout.
 
 ## Use
 
@@ -105,7 +122,7 @@ Python module for the GDS merge, Verilator and Python 3.11 with NumPy.
 | `make scan` | The scan shift simulation of the routed netlist |
 | `make signoff` | The routed checks above, the four-state check, the whole sign-off run with its record, and the drop at the sensor's pins |
 | `make picture` | runs/placed.png and runs/routed.png |
-| `tb/run_bench.sh` | The nine testbench runs in Verilator, with the SRAM use checks in the SRAM models |
+| `tb/run_bench.sh` | The nine testbench runs in Verilator, with the SRAM use checks in the SRAM models; `tb/run_bench.sh frame_limit mixed_latency` runs the two runs that the design fails |
 | `make model_tests` | The model's own tests, with the plain runner in model/testing.py |
 | `make views` | The hand-off abstract (LEF) and the slow and fast timing models in build/views/ |
 
