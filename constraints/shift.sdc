@@ -23,10 +23,16 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAMs' Liberty is typical only, and the sensor's views state the same timing at every corner, so both
-# take the 10% derate of a typical-only view.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram* */thermal_droop_sensor}]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram* */thermal_droop_sensor}]
+# The SRAMs' Liberty is typical only, so they take the 10% derate of a typical-only view.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
+
+# The sensor's outputs are valid 300 ps after its clock edge at the latest, and how long they hold after the
+# edge is not stated. Its slow and typical views give 0.300 ns, which setup takes with the 10% late derate of
+# a view that is not characterised for each corner. The early derate of 0 times hold at every corner from a
+# clock-to-output of 0 ps.
+set_timing_derate -early 0.0 -cell_delay [get_lib_cells */thermal_droop_sensor]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */thermal_droop_sensor]
 
 # Budgets from the mean clock arrival
 source /opt/signoff/sdc.tcl

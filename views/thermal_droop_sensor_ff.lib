@@ -2,8 +2,9 @@
 
 /* The outputs change 0 ns after the CLK edge in this view. The interface
    states only that they are valid 0.300 ns after the edge, not how long they
-   hold, so hold at the fast corner takes the earliest change. Setup on these
-   outputs is met at the slow and typical corners with 0.300 ns. The input
+   hold, so this view takes the earliest change, and the constraints' early
+   derate of 0 on the sensor times hold from 0 ns at every corner. Setup on
+   these outputs is met at the slow and typical corners with 0.300 ns. The input
    checks are the same in all three views. Leakage is left out because the IR
    analysis adds the sensor's 0.4 mW by itself. */
 

@@ -1,8 +1,9 @@
 /* Thermal and droop sensor, slow corner */
 
 /* The outputs are valid 0.300 ns after the CLK edge, the latest time that
-   the interface states, which this view gives for setup. The fast view gives
-   0 ns for hold. Leakage is left out because the IR analysis adds the
+   the interface states, which this view gives for setup. Hold is timed from
+   0 ns at every corner, since the constraints give the sensor an early
+   derate of 0. Leakage is left out because the IR analysis adds the
    sensor's 0.4 mW by itself. */
 
 library (thermal_droop_sensor_ss) {
