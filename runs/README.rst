@@ -29,6 +29,7 @@ Date        Commit   Stage reached             WNS (ps)   TNS (ps)   Hold    Ove
 2026-12-22  f2207ed  detailed route, repair    +17.2      0          +10.2   0         0      52,507      2026-12-22-fifth-signoff.rst
 2026-12-23  90a4480  global route, repair      +19.1      0          +8.8    0 (3)     \-     52,180      2026-12-23-eighth-signoff.rst
 2026-12-23  90a4480  detailed route, repair    +10.7      0          +10.4   0         0      52,492      2026-12-23-eighth-signoff.rst
+2026-12-24  7f1d116  detailed route, repair    +10.7      0          +10.4   0         0      52,492      2026-12-24-ninth-signoff.rst
 ==========  =======  ========================  =========  =========  ======  ========  =====  ==========  ===============================
 
 (1) By synthesis's own path report with ideal clocks and fan-out wires. (2)
@@ -37,7 +38,8 @@ global routing edges exceed the router's adjusted capacity, none its real one. T
 row used the outline of 387.1 x 257.0 µm before it was committed.
 
 The 2bb9f4c and f2207ed rows are rebuilds from an empty build folder, each on a
-replaced machine, with the same inputs as 1056fc2; each gave the same layout.
+replaced machine, with the same inputs as 1056fc2; each gave the same layout. The 7f1d116 row is the layout redone with new constraints,
+whose routed DEF is byte for byte that of 90a4480.
 
 Whole sign-off runs: 2026-12-21-first-signoff.rst (layout of ed83cd2),
 2026-12-21-second-signoff.rst and 2026-12-22-third-signoff.rst (both on the
@@ -49,7 +51,9 @@ which moves the SRAM use checks into the main bench) and
 2026-12-23-seventh-signoff.rst (the same layout at cd6da76, with that bench,
 and the bench checks of 91c3480 and b6b780f) and
 2026-12-23-eighth-signoff.rst (the new layout of 90a4480, with the read-out
-clamp, the input limit after back-pressure and the sensor's fast view). Records of runs that judge no layout:
+clamp, the input limit after back-pressure and the sensor's fast view) and
+2026-12-24-ninth-signoff.rst (the same layout, rebuilt at 7f1d116 with hold on
+the sensor's outputs timed from 0 ps at every corner). Records of runs that judge no layout:
 2026-12-22-mutant-survivors.rst (the third attempt at the five mutants that
 sign-off's check leaves alive), 2026-12-22-review-draws.rst (mutants and DRC
 windows drawn with other seeds) and 2026-12-22-memory-monitor.rst (the SRAM

@@ -16,19 +16,21 @@ The RTL was frozen at commit cc744aa and changed after that as the
 specification's section "RTL freeze" lists: the input headroom (commit
 1056fc2), and the read-out clamp and the input limit after back-pressure
 (commits 4b05600, d783002 and 90a4480). The sensor's fast timing view gives its
-outputs 0 ns after the clock since commit e5846a1. Layout figures come from the
-layout of commit 90a4480 (outline 379.3 x 252.72 µm), built by `make gds` from
-an empty build folder. The sign-off figures come from the eighth whole sign-off
-run, at commit 2eaecc8 on that layout, which gave `SIGNOFF PASS dauntless: 28 passed`
-(runs/2026-12-23-eighth-signoff.rst, figures in runs/signoff.csv). Later commits
+outputs 0 ns after the clock since commit e5846a1, and since commit 7f1d116 the
+constraints time hold on the sensor's outputs from 0 ps at every corner. Layout
+figures come from the layout of commit 7f1d116 (outline 379.3 x 252.72 µm),
+built by `make gds`, whose routed DEF is the same as that of 90a4480. The
+sign-off figures come from the ninth whole sign-off run, at commit 7f1d116 on
+that layout, which gave `SIGNOFF PASS dauntless: 28 passed`
+(runs/2026-12-24-ninth-signoff.rst, figures in runs/signoff.csv). Later commits
 change only documents and run records. `MANTISSA_W` is 14.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
 | Clock, setup at SS 0.63 V 100 C, 5% derate | 888.9 ps, slack ≥ 0 | +17.5 ps in sign-off (+10.7 ps in the flow), TNS 0; both modes pass at every corner | `make gds`, sign-off `slack`, `corners` |
-| Hold at SS, TT and FF | slack ≥ 0 | +10.1 ps at FF in sign-off (+10.4 ps in the flow), with the sensor's outputs 0 ns after its clock in the fast view | sign-off `slack` |
+| Hold at SS, TT and FF | slack ≥ 0 | +10.1 ps at FF in sign-off (+10.4 ps in the flow); on the sensor's capture flops, timed from 0 ps after the sensor's clock, +88.2 ps at SS, +61.4 ps at TT and +46.2 ps at FF | sign-off `slack` |
 | Throughput | 2.0 cycles a sample | 2.000 | bench `workload`, `out_cycles_per_sample` |
-| Bench run time | under 40 s for all runs | **missed**: 39.5 s for the nine runs at 2eaecc8 beside one single-thread timing run, 50 s inside the eighth sign-off run, so the limit is missed on a shared machine | `tb/run_bench.sh`, sign-off `bench` |
+| Bench run time | under 40 s for all runs | **missed**: 39.5 s for the nine runs at 2eaecc8 beside one single-thread timing run, 68 s inside the ninth whole sign-off run with another check beside it, so the limit is missed on a shared machine | `tb/run_bench.sh`, sign-off `bench` |
 | Input stall, sink ready since the engine last held no sample | ≤ 8 cycles | 0 in the workload, 2 in `review_pairs`; **missed** where short transforms held behind a large one reach the frame limit: 5,766 cycles for 3,240 and fifteen of 12, three times, then 3,240 | bench `workload`, `review_pairs`, `frame_limit` (fails) |
 | Latency, transform into an empty engine or of a one-size run from empty | ≤ 4N + 72 cycles | 4N + 54 (margin 18) | bench `workload`, `latency_margin_cycles` |
 | Latency, every other transform, output not back-pressured | ≤ 4N + 72 cycles (requirements), 4·Nmax + 72 (plan) | **missed**: up to 4·Nmax + 370 (298 over) where the frame limit stops no read, in the bench and the cycle model; up to 12,395 cycles over in the bench where it does (3,240 after bursts of 12). The sign-off runs hold 4·Nmax + 72 + 342 | bench `mixed_latency` and `frame_limit` (both fail), doc/tables/timing_cases.rst |
@@ -47,8 +49,8 @@ change only documents and run records. `MANTISSA_W` is 14.
 
 ## State
 
-Signed off: the eighth whole sign-off run, at commit 2eaecc8 on the layout of
-commit 90a4480, gave `SIGNOFF PASS dauntless: 28 passed` (runs/2026-12-23-eighth-signoff.rst). Every check
+Signed off: the ninth whole sign-off run, at commit 7f1d116 on its layout (the
+routed DEF of 90a4480), gave `SIGNOFF PASS dauntless: 28 passed` (runs/2026-12-24-ninth-signoff.rst). Every check
 that applies passed, among them size, bench, coverage, mutants, equivalence,
 the register compare, crossings, grid, gate-level simulation, DRC, LVS, power,
 static drop, electrical limits, slack, corners, clocks and routing. The
@@ -69,10 +71,11 @@ extracted wires with the test inputs free, fill, the GDS merge and the hand-off
 views, in an outline derived from the routed area. The read-out clamps at W
 bits and reports the clamp to `SAT_COUNT` and `STATUS.SAT`; after back-pressure
 the input limit stays at 2·Nmax until the engine holds no sample, and the
-transforms after the backlog meet 4·Nmax + 72 + 342; the sensor's fast view
-gives its outputs 0 ns after the clock, so sign-off times hold on the sensor's
-capture flops without credit. Each of these has a bench check that failed
-before the change.
+transforms after the backlog meet 4·Nmax + 72 + 342; hold on the sensor's outputs is
+timed from 0 ps after its clock at every corner (0 ns in the fast view, and an
+early derate of 0 in both modes' constraints), so sign-off times hold on the
+sensor's capture flops without credit. The clamp and the input limit each have
+a bench check that failed before the change.
 
 Open, and missed against the requirements:
 
@@ -91,7 +94,7 @@ Open, and missed against the requirements:
   in each SRAM stage and in the output unit, which the cell limit (152,415 of
   153,000 counted) leaves no room for without a redesign of that state
   (design review row 13).
-- Bench run time: 39.5 s near idle, 50 s inside the sign-off run, against 40 s.
+- Bench run time: 39.5 s near idle, 68 s inside the ninth whole sign-off run, against 40 s.
 
 Also open: the four mutants that survive the default draw (1, 7, 10 and 13)
 keep the reasons of runs/2026-12-22-mutant-survivors.rst, which rest on reading
