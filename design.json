@@ -80,6 +80,7 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=backpressure",
+      "+test=drain_latency",
       "+test=errors",
       "+test=registers",
       "+test=sensor"

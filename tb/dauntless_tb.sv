@@ -320,6 +320,13 @@ module dauntless_tb;
     return int'(table_words[4 * size_index][11:0]);
   endfunction
 
+  function automatic int index_of_size(int n);
+    for (int size_index = 0; size_index < SIZE_COUNT; size_index++)
+      if (size_n(size_index) == n) return size_index;
+    report_error($sformatf("no entry of the default size table has N=%0d", n));
+    return 0;
+  endfunction
+
   function automatic logic [9:0] frame_tag(int serial);
     return 10'(serial * 37 + 5);
   endfunction
@@ -1443,6 +1450,105 @@ module dauntless_tb;
     check_counters("back-pressure");
   endtask
 
+  // Send thirty transforms and stop the sink in cycles stop_first to stop_last
+  // Cycles count from the first accepted beat. The task looks at the bench state
+  // between clk edges, where cycle already names the next edge, and m_axis_tready
+  // for that edge was driven from sink_mode one edge earlier.
+  task automatic drain_sequence(input int sizes [30], input int stop_first, input int stop_last);
+    int serials [30];
+    longint start;
+    longint resumed_beats;
+    longint drained;
+    int checked_before;
+    int after_drain;
+    int latency;
+    int worst_margin;
+    int worst_position;
+
+    // Queue every transform up front
+    foreach (sizes[position]) serials[position] = send(qpsk_case(index_of_size(sizes[position])));
+    while (!frame_accepted[serials[0]]) between_clk_edges();
+    start = frame_in_first[serials[0]];
+    $display("[%0t]   first beat accepted, cycle 0 is clk cycle %0d", $realtime, start);
+
+    // Stop the sink
+    while (cycle < start + stop_first - 1) between_clk_edges();
+    sink_mode = SINK_STOPPED;
+    between_clk_edges();
+    if (m_axis_tready) report_error($sformatf("m_axis_tready high in cycle %0d of the sequence", cycle - start));
+    $display("[%0t]   sink stopped in cycle %0d, engine holds %0d samples", $realtime, cycle - start, held);
+
+    // Resume the sink
+    while (cycle < start + stop_last) between_clk_edges();
+    sink_mode = SINK_READY;
+    between_clk_edges();
+    if (!m_axis_tready) report_error($sformatf("m_axis_tready low in cycle %0d of the sequence", cycle - start));
+    resumed_beats = beats_out;
+    between_clk_edges();
+    $display("[%0t]   sink resumed in cycle %0d, engine holds %0d samples, limit %0d", $realtime, cycle - 1 - start,
+             drain_target - resumed_beats, 2 * group_max + HOLD_MARGIN);
+
+    // Wait for the samples held at the resume to leave
+    while (drain_window) between_clk_edges();
+    drained = cycle - 1;
+    checked_before = latency_checked;
+    $display("[%0t]   backlog drained in cycle %0d, Nmax %0d, bound %0d", $realtime, drained - start, group_max,
+             4 * group_max + LATENCY_BASE + mix_allowance);
+    wait_idle();
+    wait_status(STATUS_IDLE, STATUS_IDLE, 40, "IDLE after the sequence");
+
+    // List every transform, with its bound where it was checked
+    after_drain = 0;
+    worst_margin = 1 << 30;
+    worst_position = -1;
+    foreach (serials[position]) begin
+      latency = int'(frame_out_first[serials[position]] - frame_in_first[serials[position]]);
+      if (frame_in_first[serials[position]] >= drained) after_drain++;
+      if (frame_bound[serials[position]] < 0) begin
+        $display("  transform %0d (N=%0d): first beat in cycle %0d, latency %0d cycles, not checked", serials[position],
+                 sizes[position], frame_in_first[serials[position]] - start, latency);
+      end else begin
+        $display("  transform %0d (N=%0d): first beat in cycle %0d, latency %0d cycles, bound %0d, margin %0d",
+                 serials[position], sizes[position], frame_in_first[serials[position]] - start, latency,
+                 frame_bound[serials[position]], frame_bound[serials[position]] - latency);
+        if (frame_bound[serials[position]] - latency < worst_margin) begin
+          worst_margin = frame_bound[serials[position]] - latency;
+          worst_position = position;
+        end
+      end
+      if (frame_in_first[serials[position]] >= drained && frame_bound[serials[position]] < 0)
+        report_error($sformatf("transform %0d (N=%0d) after the drained backlog has no latency bound", serials[position],
+                               sizes[position]));
+    end
+
+    // Check that every transform after the drain was held to the bound
+    $display("  %0d transforms accepted after the drain, %0d latencies checked since", after_drain,
+             latency_checked - checked_before);
+    if (after_drain == 0) report_error("no transform accepted after the drained backlog");
+    if (latency_checked - checked_before != after_drain)
+      report_error($sformatf("%0d latencies checked after the drain, %0d transforms accepted after it",
+                             latency_checked - checked_before, after_drain));
+    if (worst_position >= 0)
+      $display("  worst margin %0d cycles, transform %0d (N=%0d)", worst_margin, serials[worst_position],
+               sizes[worst_position]);
+  endtask
+
+  // Latency once the backlog of a long sink stop has drained, two sequences from an idle engine
+  task automatic test_drain_latency();
+    int first [30] = '{1536, 324, 96, 288, 432, 2700, 720, 1200, 288, 3072, 720, 960, 240, 180, 120, 2916, 60, 3072,
+                       3072, 1800, 216, 972, 1920, 1440, 2592, 288, 3240, 144, 576, 1944};
+    int second [30] = '{180, 48, 432, 960, 2700, 96, 2304, 240, 3072, 2700, 108, 60, 108, 48, 240, 36, 180, 24, 144, 432,
+                        1152, 2304, 540, 1296, 288, 96, 180, 96, 432, 1728};
+    set_enable(1'b1);
+
+    $display("[%0t] first sequence, sink stopped in cycles 451 to 20,450", $realtime);
+    drain_sequence(first, 451, 20450);
+
+    $display("[%0t] second sequence, sink stopped in cycles 497 to 10,496", $realtime);
+    drain_sequence(second, 497, 10496);
+    check_counters("drain latency");
+  endtask
+
   // Short transforms held behind a large one, from reset
   task automatic frame_limit_burst(input int size_index, input int rounds);
     int serial;
@@ -2045,6 +2151,7 @@ module dauntless_tb;
       "review_pairs": watchdog_cycles = 250000;
       "review_sweep": watchdog_cycles = 300000;
       "backpressure": watchdog_cycles = 350000;
+      "drain_latency": watchdog_cycles = 250000;
       "frame_limit": watchdog_cycles = 250000;
       "mixed_latency": watchdog_cycles = 250000;
       default: watchdog_cycles = 150000;
@@ -2060,6 +2167,7 @@ module dauntless_tb;
         "core_reset": test_core_reset();
         "apb_reset": test_apb_reset();
         "backpressure": test_backpressure();
+        "drain_latency": test_drain_latency();
         "errors": test_errors();
         "sensor": test_sensor();
         "frame_limit": test_frame_limit();
