@@ -41,10 +41,11 @@ Plan review
        Input is accepted while the samples held in the engine stay below
        2·N\ :sub:`max` + 232 (160 at first, raised for row 16). Once the sink
        has taken a beat that it held back, the limit is 2·N\ :sub:`max` until
-       the engine next holds no sample, which bounds the backlog after
-       back-pressure.
-     - Cycle model back-pressure cases; bench run ``backpressure`` (10,000 and
-       20,000 cycles, latency of every later transform).
+       the engine next holds no sample, and a transform starts only while
+       fewer than 2·N\ :sub:`max` − 400 samples are held, which bounds the
+       backlog after back-pressure.
+     - Cycle model back-pressure cases; bench runs ``backpressure`` (10,000 and
+       20,000 cycles, latency of every later transform) and ``drain_latency``.
      - passed
    * - 3
      - Disabling only lowers ``s_axis_tready``; stored frames keep reading the

@@ -232,11 +232,18 @@ The input accepts while the samples held in the engine stay below
 2·N\ :sub:`max` + 232. A run of equal transforms at the input rate holds about
 2·N samples (one frame arriving and one in the pipe), so the limit does not stop
 a source that keeps to the rate. Once the sink takes a beat that it held back,
-the limit is 2·N\ :sub:`max` until the engine next holds no sample. A
-transform that arrives behind H held samples waits at least 2H cycles, and
-output idles would refill the 232 extra samples after the backlog had drained,
-which adds up to 464 cycles. With the lower limit a transform waits behind at
-most 2·N\ :sub:`max` samples.
+the limit is 2·N\ :sub:`max` until the engine next holds no sample, and a
+transform starts only while fewer than 2·N\ :sub:`max` − 400 samples are held.
+A transform that arrives behind H held samples waits 2H cycles and every output
+idle within that wait. After back-pressure the source keeps the engine at its
+limit, and a transform larger than those ahead of it still needs an output idle
+before its first sample (766 cycles for 3,072 behind 288 in the cycle model),
+because its read lags behind the backlog. Waiting behind 2·N\ :sub:`max` samples
+leaves only 414 cycles of the mixed-size bound for such idles. The start limit
+leaves 1,214. The margin of 400 is set from the cycle model's back-pressure
+cases and 620 random sequences with a sink stop, in which 300 misses the bound
+by 163 cycles and 400 keeps every transform accepted after the drain at least
+145 cycles within it.
 
 The headroom of 232 samples is 160 plus the minimum holds of the SRAM stages
 (12, 12, 12 and 36 slots). A frame held by fewer slots than the minimum hold of
@@ -481,5 +488,9 @@ Changes after the freeze, each with its reason:
   holds no sample, because the allowance above it came back once the backlog
   had drained and later transforms missed their latency bound (a failing bench
   check).
+* After back-pressure a transform starts only while fewer than
+  2·N\ :sub:`max` − 400 samples are held, because a source that keeps to the rate
+  held the engine at 2·N\ :sub:`max` after the drain, and a transform behind a
+  larger one missed the latency bound by 351 cycles (a failing bench check).
 
 The outline stays as derived, and the routed layout keeps 56% utilization.

@@ -18,6 +18,8 @@ PORT_CYCLES = latency.PORT_CYCLES
 
 RING_SLOTS = 7168
 INPUT_LIMIT_EXTRA = 160 + sum(plan_rules.H_MIN)
+# After back-pressure a transform starts only while at most 2 N_max minus this many samples are held
+BACKLOG_START_MARGIN = 400
 LATENCY_EXTRA = 72
 TREADY_LIMIT = 8
 FIFO_DEPTH = 16
@@ -94,10 +96,12 @@ class Sink:
 
 
 class Engine:
-    def __init__(self, table, f_max=plan_rules.F_MAX, limit_extra=INPUT_LIMIT_EXTRA):
+    def __init__(self, table, f_max=plan_rules.F_MAX, limit_extra=INPUT_LIMIT_EXTRA,
+                 start_margin=BACKLOG_START_MARGIN):
         self.table = table
         self.f_max = f_max
         self.limit_extra = limit_extra
+        self.start_margin = start_margin
         self.cycle = 0
         self.slot = 0
         self.slot_go = True
@@ -251,7 +255,8 @@ class Engine:
 
         # Output handshake
         # A beat that the sink held back and then takes keeps the limit at
-        # 2 N_max until the engine holds no sample.
+        # 2 N_max until the engine holds no sample, and a transform starts
+        # only while at most 2 N_max - start_margin samples are held.
         offered_out = bool(self.fifo) and self.fifo[0][2] <= cycle
         if offered_out and sink.ready(cycle):
             self.pop()
@@ -273,6 +278,8 @@ class Engine:
         self.max_ring = max(self.max_ring, self.ring_used)
         ring_room = self.ring_used + 2 <= RING_SLOTS
         limit = 2 * self.n_max + (0 if self.backlog else self.limit_extra)
+        if self.backlog and self.arriving is None:
+            limit = 2 * self.n_max - self.start_margin
         self.tready = self.held + 1 <= limit and ring_room
         self.cycle += 1
 
@@ -281,8 +288,8 @@ class Engine:
 
 
 def simulate(size_indices, table, gaps=None, sink_windows=(), f_max=plan_rules.F_MAX,
-             limit_extra=INPUT_LIMIT_EXTRA, limit_cycles=5_000_000):
-    engine = Engine(table, f_max, limit_extra)
+             limit_extra=INPUT_LIMIT_EXTRA, limit_cycles=5_000_000, start_margin=BACKLOG_START_MARGIN):
+    engine = Engine(table, f_max, limit_extra, start_margin)
     source = Source([table[index]["n"] for index in size_indices], gaps)
     sink = Sink(sink_windows)
     while not source.done() or engine.busy():
@@ -445,7 +452,22 @@ def standard_cases(table, seed=5):
     cases.append(("2,700 to 3,000, sink stalled 20,000 cycles from cycle 1,086",
                   [[index_of[n] for n in (2700, 900, 384, 3000, 1536, 2592, 1944, 432, 2916, 3000)]],
                   dict(sink_windows=[(1086, 20_000)])))
+    for name, sizes, window in BACKLOG_CASES:
+        cases.append((name, [[index_of[n] for n in sizes]], dict(sink_windows=[window])))
     return cases
+
+
+# Transforms that keep the engine at its limit after back-pressure, with a larger one among them
+BACKLOG_CASES = (
+    ("Thirty sizes from 1,536, sink stalled 20,000 cycles from cycle 451",
+     (1536, 324, 96, 288, 432, 2700, 720, 1200, 288, 3072, 720, 960, 240, 180, 120,
+      2916, 60, 3072, 3072, 1800, 216, 972, 1920, 1440, 2592, 288, 3240, 144, 576, 1944),
+     (451, 20_000)),
+    ("Thirty sizes from 180, sink stalled 10,000 cycles from cycle 497",
+     (180, 48, 432, 960, 2700, 96, 2304, 240, 3072, 2700, 108, 60, 108, 48, 240,
+      36, 180, 24, 144, 432, 1152, 2304, 540, 1296, 288, 96, 180, 96, 432, 1728),
+     (497, 10_000)),
+)
 
 
 def run_cases(table, f_max=plan_rules.F_MAX, limit_extra=INPUT_LIMIT_EXTRA, progress=True):

@@ -157,12 +157,39 @@ def test_repeated_short_holds_stay_within_input_limit():
     assert "tready" in summary["failures"]
 
 
+def test_transforms_after_backlog_meet_mixed_bound():
+    # Without the start margin the source holds the engine at 2*N_max after the drain
+    for name, sizes, window in cycle_model.BACKLOG_CASES:
+        for margin in (0, cycle_model.BACKLOG_START_MARGIN):
+            _, summary = run(list(sizes), sink_windows=[window], start_margin=margin)
+            worst = summary["worst_excess"]
+            print(f"  {name}, start margin {margin}: {summary['unchecked']} transforms before the drain, "
+                  f"latency above 4*N_max + 72 at most {worst} cycles, L_mix {L_MIX}")
+            if margin == 0:
+                assert worst > L_MIX
+            else:
+                assert worst <= L_MIX
+            assert summary["unchecked"] < len(sizes)
+
+
 def test_defaults():
     assert plan_rules.F_MAX == 16
     assert cycle_model.INPUT_LIMIT_EXTRA == 232
+    assert cycle_model.BACKLOG_START_MARGIN == 400
     engine, _ = run([12])
     assert engine.f_max == 16
     assert engine.limit_extra == 232
+    assert engine.start_margin == 400
+
+    # The input limits of the RTL package
+    import re
+    root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+    with open(os.path.join(root, "rtl", "dft_pkg.sv")) as handle:
+        text = handle.read()
+    for name, value in (("INPUT_LIMIT_EXTRA", cycle_model.INPUT_LIMIT_EXTRA),
+                        ("BACKLOG_START_MARGIN", cycle_model.BACKLOG_START_MARGIN)):
+        match = re.search(rf"localparam int {name} = (\d+);", text)
+        assert match and int(match.group(1)) == value, name
 
 
 def test_input_stall_is_measured():
