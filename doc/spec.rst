@@ -424,7 +424,10 @@ when the sink resumed have all left is held to the mixed-size latency bound,
 also in a run of one size. The back-pressure run stops the sink for 20,000
 cycles, 1,086 cycles after the first beat of 2,700, 900, 384, 3,000, 1,536,
 2,592, 1,944, 432, 2,916 and 3,000 points, and the last three must meet that
-bound. The APB reset run checks that an
+bound. The drain latency run sends two sequences of thirty transforms of mixed
+sizes, with the sink stopped from cycle 451 to 20,450 and from cycle 497 to
+10,496 after the first beat, and checks that every transform accepted after the
+drain was held to that bound. The APB reset run checks that an
 access offered in the first cycle after ``presetn`` rises completes at the
 fourth ``pclk`` edge.
 The core reset run also sends one transform after each of two resets whose
