@@ -30,11 +30,13 @@ Date        Commit   Stage reached             WNS (ps)   TNS (ps)   Hold    Ove
 2026-12-23  90a4480  global route, repair      +19.1      0          +8.8    0 (3)     \-     52,180      2026-12-23-eighth-signoff.rst
 2026-12-23  90a4480  detailed route, repair    +10.7      0          +10.4   0         0      52,492      2026-12-23-eighth-signoff.rst
 2026-12-24  7f1d116  detailed route, repair    +10.7      0          +10.4   0         0      52,492      2026-12-24-ninth-signoff.rst
+2026-12-24  58d96ce  global route, repair      +17.1      0          +8.8    0 (3)     \-     52,165      2026-12-24-tenth-signoff.rst
+2026-12-24  58d96ce  detailed route, repair    +18.1      0          +10.7   0         0      52,477      2026-12-24-tenth-signoff.rst
 ==========  =======  ========================  =========  =========  ======  ========  =====  ==========  ===============================
 
 (1) By synthesis's own path report with ideal clocks and fan-out wires. (2)
 Synthesized cell area, macros included. (3) Two or three (39 at 90a4480)
-global routing edges exceed the router's adjusted capacity, none its real one. The 7fb34ca
+global routing edges exceed the router's adjusted capacity, none its real one (four at 58d96ce). The 7fb34ca
 row used the outline of 387.1 x 257.0 µm before it was committed.
 
 The 2bb9f4c and f2207ed rows are rebuilds from an empty build folder, each on a
@@ -53,7 +55,9 @@ and the bench checks of 91c3480 and b6b780f) and
 2026-12-23-eighth-signoff.rst (the new layout of 90a4480, with the read-out
 clamp, the input limit after back-pressure and the sensor's fast view) and
 2026-12-24-ninth-signoff.rst (the same layout, rebuilt at 7f1d116 with hold on
-the sensor's outputs timed from 0 ps at every corner). Records of runs that judge no layout:
+the sensor's outputs timed from 0 ps at every corner) and
+2026-12-24-tenth-signoff.rst (the new layout of 58d96ce, with the start limit
+after back-pressure). Records of runs that judge no layout:
 2026-12-22-mutant-survivors.rst (the third attempt at the five mutants that
 sign-off's check leaves alive), 2026-12-22-review-draws.rst (mutants and DRC
 windows drawn with other seeds) and 2026-12-22-memory-monitor.rst (the SRAM

@@ -14,43 +14,43 @@ ASAP7, with 20 SRAMs and a thermal and droop sensor macro.
 
 The RTL was frozen at commit cc744aa and changed after that as the
 specification's section "RTL freeze" lists: the input headroom (commit
-1056fc2), and the read-out clamp and the input limit after back-pressure
-(commits 4b05600, d783002 and 90a4480). The sensor's fast timing view gives its
-outputs 0 ns after the clock since commit e5846a1, and since commit 7f1d116 the
-constraints time hold on the sensor's outputs from 0 ps at every corner. Layout
-figures come from the layout of commit 7f1d116 (outline 379.3 x 252.72 µm),
-built by `make gds`, whose routed DEF is the same as that of 90a4480. The
-sign-off figures come from the ninth whole sign-off run, at commit 7f1d116 on
-that layout, which gave `SIGNOFF PASS dauntless: 28 passed`
-(runs/2026-12-24-ninth-signoff.rst, figures in runs/signoff.csv). Later commits
-change only documents and run records. `MANTISSA_W` is 14.
+1056fc2), the read-out clamp and the input limit after back-pressure (commits
+4b05600, d783002 and 90a4480), and the start limit after back-pressure (commit
+58d96ce). The sensor's fast timing view gives its outputs 0 ns after the clock
+since commit e5846a1, and since commit 7f1d116 the constraints time hold on the
+sensor's outputs from 0 ps at every corner. Layout figures come from the layout
+of commit 58d96ce (outline 379.3 x 252.72 µm), built by `make gds`. The
+sign-off figures come from the tenth whole sign-off run, at commit 58d96ce on
+that layout, which gave `SIGNOFF PASS dauntless: 28 passed` (runs/2026-12-24-tenth-signoff.rst, figures
+in runs/signoff.csv). Later commits change only documents, run records and the
+layout pictures. `MANTISSA_W` is 14.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Clock, setup at SS 0.63 V 100 C, 5% derate | 888.9 ps, slack ≥ 0 | +17.5 ps in sign-off (+10.7 ps in the flow), TNS 0; both modes pass at every corner | `make gds`, sign-off `slack`, `corners` |
-| Hold at SS, TT and FF | slack ≥ 0 | +10.1 ps at FF in sign-off (+10.4 ps in the flow); on the sensor's capture flops, timed from 0 ps after the sensor's clock, +88.2 ps at SS, +61.4 ps at TT and +46.2 ps at FF | sign-off `slack` |
+| Clock, setup at SS 0.63 V 100 C, 5% derate | 888.9 ps, slack ≥ 0 | +24.3 ps in sign-off (+18.1 ps in the flow), TNS 0; both modes pass at every corner | `make gds`, sign-off `slack`, `corners` |
+| Hold at SS, TT and FF | slack ≥ 0 | +10.6 ps at FF in sign-off (+10.7 ps in the flow); on the sensor's capture flops, timed from 0 ps after the sensor's clock, +102.6 ps at SS, +74.0 ps at TT and +56.4 ps at FF | sign-off `slack` |
 | Throughput | 2.0 cycles a sample | 2.000 | bench `workload`, `out_cycles_per_sample` |
-| Bench run time | under 40 s for all runs | **missed**: 39.5 s for the nine runs at 2eaecc8 beside one single-thread timing run, 68 s inside the ninth whole sign-off run with another check beside it, so the limit is missed on a shared machine | `tb/run_bench.sh`, sign-off `bench` |
+| Bench run time | under 40 s for all runs | **missed**: 42.6 s for the nine earlier runs on the RTL of 58d96ce beside a layout run, 62.8 s for the ten runs beside the tenth whole sign-off run, and 67 s inside it | `tb/run_bench.sh`, sign-off `bench` |
 | Input stall, sink ready since the engine last held no sample | ≤ 8 cycles | 0 in the workload, 2 in `review_pairs`; **missed** where short transforms held behind a large one reach the frame limit: 5,766 cycles for 3,240 and fifteen of 12, three times, then 3,240 | bench `workload`, `review_pairs`, `frame_limit` (fails) |
 | Latency, transform into an empty engine or of a one-size run from empty | ≤ 4N + 72 cycles | 4N + 54 (margin 18) | bench `workload`, `latency_margin_cycles` |
 | Latency, every other transform, output not back-pressured | ≤ 4N + 72 cycles (requirements), 4·Nmax + 72 (plan) | **missed**: up to 4·Nmax + 370 (298 over) where the frame limit stops no read, in the bench and the cycle model; up to 12,395 cycles over in the bench where it does (3,240 after bursts of 12). The sign-off runs hold 4·Nmax + 72 + 342 | bench `mixed_latency` and `frame_limit` (both fail), doc/tables/timing_cases.rst |
-| Latency after back-pressure, once the backlog has drained | the bound above | 12,179 cycles for the 3,000 that the sink's 20,000-cycle stop left behind, against 4·Nmax + 72 + 342 = 12,414 and 4·Nmax + 72 = 12,072 | bench `backpressure` |
+| Latency after back-pressure, once the backlog has drained | the bound above | 12,053 cycles for the 3,000 that the sink's 20,000-cycle stop left behind, against 4·Nmax + 72 + 342 = 12,414; in the two thirty-transform sequences of `drain_latency`, every transform accepted after the drain within 4·Nmax + 72 + 342 by at least 361 cycles and within 4·Nmax + 72 by at least 19 (13,013 cycles for 3,240 against 13,032) | bench `backpressure`, `drain_latency` |
 | SQNR, full-scale QPSK, every size | ≥ 50 dB | 54.4 dB at W = 14 (60.2 dB at W = 16) | `model/`, doc/tables/size_table.rst |
-| Utilization, routed | 56% within 1 point | 56.4% (52,492 µm² in a 93,144 µm² core) | `make check_final` |
-| Cells | ≤ 153,000 (1.5 × 102,000 planned) | 152,415 counted (152,780 synthesized, 41,578 registers) | sign-off `size` |
-| SLVT share | ≤ 35% of cells | 14.4% | `make check_final` |
-| Maximum slew | ≤ 0.32 ns | 0.290 ns at SS | sign-off `electrical` |
-| Static IR drop | ≤ 3%, ≤ 1.5% at the sensor | 1.15% on VDD and 1.16% on VSS; 0.27% and 0.28% at the sensor's pins | sign-off `ir`, `make ir` |
+| Utilization, routed | 56% within 1 point | 56.3% (52,477 µm² in a 93,144 µm² core) | `make check_final` |
+| Cells | ≤ 153,000 (1.5 × 102,000 planned) | 152,944 counted (153,151 synthesized, 41,590 registers) | sign-off `size` |
+| SLVT share | ≤ 35% of cells | 18.6% | `make check_final` |
+| Maximum slew | ≤ 0.32 ns | 0.292 ns at SS | sign-off `electrical` |
+| Static IR drop | ≤ 3%, ≤ 1.5% at the sensor | 1.16% on VDD and 1.16% on VSS; 0.28% and 0.29% at the sensor's pins | sign-off `ir`, `make ir` |
 | DRC, LVS | clean | DRC: 0 violations on the 198 of 988 windows drawn (markers of the 16 rules that stock blocks break too are not judged). LVS: clean | sign-off `drc`, `lvs` |
 | Signals on M1–M7 | M8/M9 power only | met | `make check_final` |
 | Scan | 16 chains, flushed | 16 chains of 1,918 to 2,696 flops, 41,574 flops, all flushed, sensor and SRAM enables low in shift | `make scan` |
 | Mutants | 26 of 30 | 26 of 30 (control 18 of 20), survivors 1, 7, 10 and 13 as before | sign-off `mutants` |
-| Coverage | 90% lines and branches | 99.8% of lines (2,074 of 2,079) and 98.8% of branches (855 of 865) | sign-off `coverage` |
+| Coverage | 90% lines and branches | 99.8% of lines (2,082 of 2,087) and 98.8% of branches (858 of 868) | sign-off `coverage` |
 
 ## State
 
-Signed off: the ninth whole sign-off run, at commit 7f1d116 on its layout (the
-routed DEF of 90a4480), gave `SIGNOFF PASS dauntless: 28 passed` (runs/2026-12-24-ninth-signoff.rst). Every check
+Signed off: the tenth whole sign-off run, at commit 58d96ce on its layout,
+gave `SIGNOFF PASS dauntless: 28 passed` (runs/2026-12-24-tenth-signoff.rst). Every check
 that applies passed, among them size, bench, coverage, mutants, equivalence,
 the register compare, crossings, grid, gate-level simulation, DRC, LVS, power,
 static drop, electrical limits, slack, corners, clocks and routing. The
@@ -62,7 +62,7 @@ Open).
 
 Closed: the specification, interface and review (doc/), the bit-true and cycle
 models (model/), the full RTL at full size (rtl/), the self-checking
-testbench, whose nine sign-off runs pass bit-exactly against the model and
+testbench, whose ten sign-off runs pass bit-exactly against the model and
 check the SRAM macros' use at their pins in every run (`tb/memory_monitor.sv`,
 held by the SRAM models), and the flow from synthesis to GDS: 16 scan chains
 stitched by place and flushed on the routed netlist, clock trees for `clk` and
@@ -70,12 +70,14 @@ stitched by place and flushed on the routed netlist, clock trees for `clk` and
 extracted wires with the test inputs free, fill, the GDS merge and the hand-off
 views, in an outline derived from the routed area. The read-out clamps at W
 bits and reports the clamp to `SAT_COUNT` and `STATUS.SAT`; after back-pressure
-the input limit stays at 2·Nmax until the engine holds no sample, and the
-transforms after the backlog meet 4·Nmax + 72 + 342; hold on the sensor's outputs is
+the input limit stays at 2·Nmax until the engine holds no sample, a transform
+starts only while fewer than 2·Nmax − 400 samples are held, and the transforms
+after the backlog meet 4·Nmax + 72 + 342; hold on the sensor's outputs is
 timed from 0 ps after its clock at every corner (0 ns in the fast view, and an
 early derate of 0 in both modes' constraints), so sign-off times hold on the
-sensor's capture flops without credit. The clamp and the input limit each have
-a bench check that failed before the change.
+sensor's capture flops without credit. The clamp, the input limit and the
+start limit each have a bench check that failed before the change (the start
+limit's is the run `drain_latency`).
 
 Open, and missed against the requirements:
 
@@ -90,11 +92,16 @@ Open, and missed against the requirements:
   misses the latency bound by thousands of cycles (5,454 over
   4·Nmax + 72 + 342 for 3,240, fifteen of 24, 3,240), and three such bursts
   hold `s_axis_tready` low for 5,766 cycles. The bench run `frame_limit` fails.
-  Covering every held transform needs per-frame state for about 270 transforms
-  in each SRAM stage and in the output unit, which the cell limit (152,415 of
-  153,000 counted) leaves no room for without a redesign of that state
-  (design review row 13).
-- Bench run time: 39.5 s near idle, 68 s inside the ninth whole sign-off run, against 40 s.
+  Without the limit, the cycle model holds up to 272 transforms in flight for
+  3,240, 270 of 12 and 3,240, with 203 of them in stage 7's output records at
+  once. Sharing one entry among consecutive transforms that pass stages 4 to 7
+  unchanged would cover the default table's 12, 24 and 36, also with up to 8
+  idle cycles between transforms, but not 96 and 12 alternating behind a 3,240
+  (46 records in stage 7) or a legal table with a shift in a radix-1 stage. Per-frame state of that size does not fit the cell
+  limit (152,944 of 153,000 counted) without a redesign of that state (design
+  review row 13).
+- Bench run time: 42.6 s for nine runs beside a layout run, 67 s for the ten
+  runs inside the tenth whole sign-off run, against 40 s.
 
 Also open: the four mutants that survive the default draw (1, 7, 10 and 13)
 keep the reasons of runs/2026-12-22-mutant-survivors.rst, which rest on reading
@@ -106,7 +113,10 @@ in flip-flops but no SRAM table, so the twiddles must be loaded again after it
 (doc/interface.rst, "Test mode"); the DRC check draws 198 of the die's 988
 windows; the SRAM paths are timed with typical views only; the sensor's fast
 view also serves setup at the fast corner with 0 ns, so setup on its outputs
-is checked only at the slow and typical corners; power and drop are estimates.
+is checked only at the slow and typical corners; the bench checks the input
+limit of 2·Nmax + 232 on every beat but neither the limit of 2·Nmax after
+back-pressure nor the start limit, only their effect on latency; power and
+drop are estimates.
 No earlier ECO script or metal-fix patch exists; `flow/eco.tcl` is a stage of
 every layout.
 
@@ -125,7 +135,7 @@ Python module for the GDS merge, Verilator and Python 3.11 with NumPy.
 | `make scan` | The scan shift simulation of the routed netlist |
 | `make signoff` | The routed checks above, the four-state check, the whole sign-off run with its record, and the drop at the sensor's pins |
 | `make picture` | runs/placed.png and runs/routed.png |
-| `tb/run_bench.sh` | The nine testbench runs in Verilator, with the SRAM use checks in the SRAM models; `tb/run_bench.sh frame_limit mixed_latency` runs the two runs that the design fails |
+| `tb/run_bench.sh` | The ten testbench runs in Verilator, with the SRAM use checks in the SRAM models; `tb/run_bench.sh frame_limit mixed_latency` runs the two runs that the design fails |
 | `make model_tests` | The model's own tests, with the plain runner in model/testing.py |
 | `make views` | The hand-off abstract (LEF) and the slow and fast timing models in build/views/ |
 
