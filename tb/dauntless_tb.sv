@@ -1450,26 +1450,12 @@ module dauntless_tb;
     check_counters("back-pressure");
   endtask
 
-  // Send thirty transforms and stop the sink in cycles stop_first to stop_last
-  // Cycles count from the first accepted beat. The task looks at the bench state
-  // between clk edges, where cycle already names the next edge, and m_axis_tready
-  // for that edge was driven from sink_mode one edge earlier.
-  task automatic drain_sequence(input int sizes [30], input int stop_first, input int stop_last);
-    int serials [30];
-    longint start;
+  // Hold m_axis_tready low in cycles stop_first to stop_last of a sequence
+  // Cycles count from cycle start, in which its first beat was accepted. The task
+  // looks at the bench state between clk edges, where cycle already names the next
+  // edge, and m_axis_tready for that edge was driven from sink_mode one edge earlier.
+  task automatic stop_sink(input longint start, input int stop_first, input int stop_last);
     longint resumed_beats;
-    longint drained;
-    int checked_before;
-    int after_drain;
-    int latency;
-    int worst_margin;
-    int worst_position;
-
-    // Queue every transform up front
-    foreach (sizes[position]) serials[position] = send(qpsk_case(index_of_size(sizes[position])));
-    while (!frame_accepted[serials[0]]) between_clk_edges();
-    start = frame_in_first[serials[0]];
-    $display("[%0t]   first beat accepted, cycle 0 is clk cycle %0d", $realtime, start);
 
     // Stop the sink
     while (cycle < start + stop_first - 1) between_clk_edges();
@@ -1487,6 +1473,25 @@ module dauntless_tb;
     between_clk_edges();
     $display("[%0t]   sink resumed in cycle %0d, engine holds %0d samples, limit %0d", $realtime, cycle - 1 - start,
              drain_target - resumed_beats, 2 * group_max + HOLD_MARGIN);
+  endtask
+
+  // Send the transforms and stop the sink in cycles stop_first to stop_last
+  task automatic drain_sequence(input int sizes [$], input int stop_first, input int stop_last);
+    int serials [$];
+    longint start;
+    longint drained;
+    int checked_before;
+    int after_drain;
+    int latency;
+    int worst_margin;
+    int worst_position;
+
+    // Queue every transform up front
+    foreach (sizes[position]) serials.push_back(send(qpsk_case(index_of_size(sizes[position]))));
+    while (!frame_accepted[serials[0]]) between_clk_edges();
+    start = frame_in_first[serials[0]];
+    $display("[%0t]   first beat accepted, cycle 0 is clk cycle %0d", $realtime, start);
+    stop_sink(start, stop_first, stop_last);
 
     // Wait for the samples held at the resume to leave
     while (drain_window) between_clk_edges();
@@ -1533,12 +1538,15 @@ module dauntless_tb;
                sizes[worst_position]);
   endtask
 
-  // Latency once the backlog of a long sink stop has drained, two sequences from an idle engine
+  // Latency once the backlog of a long sink stop has drained, three sequences from an idle engine
   task automatic test_drain_latency();
-    int first [30] = '{1536, 324, 96, 288, 432, 2700, 720, 1200, 288, 3072, 720, 960, 240, 180, 120, 2916, 60, 3072,
-                       3072, 1800, 216, 972, 1920, 1440, 2592, 288, 3240, 144, 576, 1944};
-    int second [30] = '{180, 48, 432, 960, 2700, 96, 2304, 240, 3072, 2700, 108, 60, 108, 48, 240, 36, 180, 24, 144, 432,
-                        1152, 2304, 540, 1296, 288, 96, 180, 96, 432, 1728};
+    int first [$] = '{1536, 324, 96, 288, 432, 2700, 720, 1200, 288, 3072, 720, 960, 240, 180, 120, 2916, 60, 3072,
+                      3072, 1800, 216, 972, 1920, 1440, 2592, 288, 3240, 144, 576, 1944};
+    int second [$] = '{180, 48, 432, 960, 2700, 96, 2304, 240, 3072, 2700, 108, 60, 108, 48, 240, 36, 180, 24, 144, 432,
+                       1152, 2304, 540, 1296, 288, 96, 180, 96, 432, 1728};
+    int third [$] = '{360, 480, 1500, 2304, 180, 180, 3240, 2304, 384, 3240, 180, 36, 24, 2304, 432, 288, 960, 2304, 120,
+                      192, 1152, 1152, 1296, 1200, 1800, 900, 960, 1200, 768, 384, 1944, 540, 2304, 432, 288, 1536, 324,
+                      2880, 900, 768};
     set_enable(1'b1);
 
     $display("[%0t] first sequence, sink stopped in cycles 451 to 20,450", $realtime);
@@ -1546,6 +1554,9 @@ module dauntless_tb;
 
     $display("[%0t] second sequence, sink stopped in cycles 497 to 10,496", $realtime);
     drain_sequence(second, 497, 10496);
+
+    $display("[%0t] third sequence of forty, sink stopped in cycles 2,669 to 9,472", $realtime);
+    drain_sequence(third, 2669, 9472);
     check_counters("drain latency");
   endtask
 
@@ -2151,7 +2162,7 @@ module dauntless_tb;
       "review_pairs": watchdog_cycles = 250000;
       "review_sweep": watchdog_cycles = 300000;
       "backpressure": watchdog_cycles = 350000;
-      "drain_latency": watchdog_cycles = 250000;
+      "drain_latency": watchdog_cycles = 450000;
       "frame_limit": watchdog_cycles = 250000;
       "mixed_latency": watchdog_cycles = 250000;
       default: watchdog_cycles = 150000;
