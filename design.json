@@ -81,6 +81,7 @@
       "+test=apb_reset",
       "+test=backpressure",
       "+test=drain_latency",
+      "+test=rate_after_stop",
       "+test=errors",
       "+test=registers",
       "+test=sensor"

@@ -22,6 +22,8 @@ module dauntless_tb;
   // Sink stop of the back-pressure run's mixed sequence, from its first beat in
   localparam int PRESSED_START = 1086;
   localparam int PRESSED_STOP = 20000;
+  // Cycles a sample allowed at either port over the second half of a run with one sink stop
+  localparam real STOP_RATE_LIMIT = 2.01;
   localparam logic [31:0] ID_VALUE = 32'h4446_5401;
 
   // Register map
@@ -192,7 +194,10 @@ module dauntless_tb;
   bit frame_record [MAX_FRAMES];
   bit frame_accepted [MAX_FRAMES];
   longint frame_in_first [MAX_FRAMES];
+  longint frame_in_last [MAX_FRAMES];
   longint frame_out_first [MAX_FRAMES];
+  longint frame_take_first [MAX_FRAMES];
+  longint frame_take_last [MAX_FRAMES];
   int send_queue [$];
   int output_queue [$];
 
@@ -422,6 +427,7 @@ module dauntless_tb;
     end
 
     if (frame_kind[serial] == GOOD) held++;
+    if (source_beat == frame_length[serial] - 1) frame_in_last[serial] = cycle;
 
     // Count errors at the closing beat
     if (source_beat == frame_length[serial] - 1 && frame_kind[serial] == LENGTH_ERROR) length_errors++;
@@ -580,11 +586,15 @@ module dauntless_tb;
       report_error($sformatf("transform %0d (case %0d, N=%0d) beat %0d: data %08h user %04h last %0b, expected %08h %04h %0b",
                              serial, number, n, out_beat, m_axis_tdata, m_axis_tuser, m_axis_tlast,
                              expected_data, expected_user, out_beat == n - 1));
-    if (out_beat == 0) out_first_take = cycle;
+    if (out_beat == 0) begin
+      out_first_take = cycle;
+      frame_take_first[serial] = cycle;
+    end
     else if (out_clean && cycle - last_take > 2)
       report_error($sformatf("transform %0d (N=%0d) beats %0d and %0d left %0d cycles apart",
                              serial, n, out_beat - 1, out_beat, cycle - last_take));
     last_take = cycle;
+    frame_take_last[serial] = cycle;
     held--;
     beats_out++;
     out_beat++;
@@ -674,7 +684,10 @@ module dauntless_tb;
     frame_record[serial] = 1'b0;
     frame_accepted[serial] = 1'b0;
     frame_in_first[serial] = 0;
+    frame_in_last[serial] = 0;
     frame_out_first[serial] = 0;
+    frame_take_first[serial] = 0;
+    frame_take_last[serial] = 0;
     return serial;
   endfunction
 
@@ -1560,6 +1573,64 @@ module dauntless_tb;
     check_counters("drain latency");
   endtask
 
+  // One size back to back with a sink stop, then both port rates over the second half
+  // Cycles count from the first accepted beat. The input rate runs from the first
+  // accepted beat of the half to the last of the run, the output rate from the first
+  // beat taken to the last.
+  task automatic rate_case(input string name, input int n, input int count, input int stop_first, input int stop_last);
+    int serials [$];
+    int size_index;
+    int half;
+    int samples;
+    longint start;
+    longint last_in;
+    real in_rate;
+    real out_rate;
+
+    size_index = index_of_size(n);
+    for (int position = 0; position < count; position++)
+      serials.push_back(send(position % 2 == 0 ? qpsk_case(size_index) : low_case(size_index)));
+    while (!frame_accepted[serials[0]]) between_clk_edges();
+    start = frame_in_first[serials[0]];
+    $display("[%0t]   first beat accepted, cycle 0 is clk cycle %0d", $realtime, start);
+    stop_sink(start, stop_first, stop_last);
+    wait_idle();
+
+    // Measure the second half
+    half = count / 2;
+    samples = (count - half) * n;
+    last_in = frame_in_last[serials[count - 1]];
+    in_rate = real'(last_in - frame_in_first[serials[half]]) / real'(samples - 1);
+    out_rate = real'(frame_take_last[serials[count - 1]] - frame_take_first[serials[half]]) / real'(samples - 1);
+    $display("  transforms %0d to %0d: input %0.3f and output %0.3f cycles a sample, last beat accepted in cycle %0d",
+             half + 1, count, in_rate, out_rate, last_in - start);
+    $display("FIGURE after_stop_%s_in_cycles_per_sample %0.3f", name, in_rate);
+    $display("FIGURE after_stop_%s_out_cycles_per_sample %0.3f", name, out_rate);
+    $display("FIGURE after_stop_%s_last_in_cycle %0d", name, last_in - start);
+    if (in_rate > STOP_RATE_LIMIT)
+      report_error($sformatf("case %s: input took %0.3f cycles a sample over transforms %0d to %0d after the sink stop",
+                             name, in_rate, half + 1, count));
+    if (out_rate > STOP_RATE_LIMIT)
+      report_error($sformatf("case %s: output took %0.3f cycles a sample over transforms %0d to %0d after the sink stop",
+                             name, out_rate, half + 1, count));
+  endtask
+
+  // Both ports at the rated rate after a sink stop of 2,000 cycles, three cases from an idle engine
+  task automatic test_rate_after_stop();
+    set_enable(1'b1);
+    stall_check = 1'b1;
+
+    $display("[%0t] case a: sixty of 600, sink stopped in cycles 2,895 to 4,894", $realtime);
+    rate_case("a", 600, 60, 2895, 4894);
+
+    $display("[%0t] case b: 150 of 216, sink stopped in cycles 1,359 to 3,358", $realtime);
+    rate_case("b", 216, 150, 1359, 3358);
+
+    $display("[%0t] case c: sixteen of 3,240, sink stopped in cycles 13,455 to 15,454", $realtime);
+    rate_case("c", 3240, 16, 13455, 15454);
+    check_counters("rate after stop");
+  endtask
+
   // Short transforms held behind a large one, from reset
   task automatic frame_limit_burst(input int size_index, input int rounds);
     int serial;
@@ -2163,6 +2234,7 @@ module dauntless_tb;
       "review_sweep": watchdog_cycles = 300000;
       "backpressure": watchdog_cycles = 350000;
       "drain_latency": watchdog_cycles = 450000;
+      "rate_after_stop": watchdog_cycles = 600000;
       "frame_limit": watchdog_cycles = 250000;
       "mixed_latency": watchdog_cycles = 250000;
       default: watchdog_cycles = 150000;
@@ -2179,6 +2251,7 @@ module dauntless_tb;
         "apb_reset": test_apb_reset();
         "backpressure": test_backpressure();
         "drain_latency": test_drain_latency();
+        "rate_after_stop": test_rate_after_stop();
         "errors": test_errors();
         "sensor": test_sensor();
         "frame_limit": test_frame_limit();
