@@ -1349,6 +1349,34 @@ module dauntless_tb;
     apb_check(REG_STATUS, STATUS_LEN_ERR, STATUS_LEN_ERR, "LEN_ERR after a length error that followed presetn");
   endtask
 
+  // Fill an empty engine at one beat a cycle, largest transform first
+  // The first output beat comes about 3N + 74 cycles after the first input beat,
+  // later than the 2N + 232 beats that reach the input limit for N of 160 or more,
+  // so the engine holds exactly its limit when that beat is first valid.
+  task automatic fill_to_limit(input int leading, input int sizes [8]);
+    int limit;
+    int offered;
+    stall_check = 1'b0;
+    source_spacing = 1;
+    limit = 2 * size_n(leading) + HOLD_MARGIN;
+    void'(send(qpsk_case(leading)));
+    offered = size_n(leading);
+
+    // Offer smaller transforms until they pass the limit
+    foreach (sizes[position]) begin
+      if (offered <= limit && size_n(sizes[position]) <= size_n(leading)) begin
+        void'(send(low_case(sizes[position])));
+        offered += size_n(sizes[position]);
+      end
+    end
+    while (!m_axis_tvalid) between_clk_edges();
+    $display("  engine holds %0d samples at its first output beat, limit %0d", held, 2 * group_max + HOLD_MARGIN);
+    if (held != 2 * group_max + HOLD_MARGIN)
+      report_error($sformatf("engine stopped accepting at %0d samples, limit %0d", held, 2 * group_max + HOLD_MARGIN));
+    wait_idle();
+    source_spacing = 2;
+  endtask
+
   // Long back-pressure, then release
   task automatic test_backpressure();
     int sizes [8] = '{31, 21, 43, 15, 35, 25, 52, 28};
@@ -1385,8 +1413,6 @@ module dauntless_tb;
         @(posedge clk);
       end
       $display("  engine holds %0d samples, limit %0d", held, 2 * group_max + HOLD_MARGIN);
-      if (held != 2 * group_max + HOLD_MARGIN)
-        report_error($sformatf("engine stopped accepting at %0d samples, limit %0d", held, 2 * group_max + HOLD_MARGIN));
       sink_mode = SINK_READY;
 
       // Keep going until the backlog has drained and a few transforms have followed
@@ -1403,6 +1429,11 @@ module dauntless_tb;
       for (int count = 0; count < 4; count++) void'(send(low_case(sizes[(next + count) % 8])));
       next += 4;
       wait_idle();
+
+      // Reach the input limit with the sink ready, because the input stops while the sink holds a beat back
+      $display("[%0t] source at one beat a cycle into an empty engine, %0d points first", $realtime,
+               size_n(round == 0 ? 43 : SIZE_COUNT - 1));
+      fill_to_limit(round == 0 ? 43 : SIZE_COUNT - 1, sizes);
     end
 
     // A source offering a beat in every cycle runs into the accept limit
@@ -2232,7 +2263,7 @@ module dauntless_tb;
       "workload": watchdog_cycles = 700000;
       "review_pairs": watchdog_cycles = 250000;
       "review_sweep": watchdog_cycles = 300000;
-      "backpressure": watchdog_cycles = 350000;
+      "backpressure": watchdog_cycles = 400000;
       "drain_latency": watchdog_cycles = 450000;
       "rate_after_stop": watchdog_cycles = 600000;
       "frame_limit": watchdog_cycles = 250000;
