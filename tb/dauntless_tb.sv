@@ -222,6 +222,9 @@ module dauntless_tb;
   bit group_pressed = 1'b0;
   bit sink_stopped = 1'b0;
   bit pressed_since_empty = 1'b0;
+  // The sink held a beat back in the previous cycle
+  bit sink_held_back = 1'b0;
+  int held_back_serial = -1;
 
   // Mixed-size excess allowed over 4 N_max + 72, 0 in the run that holds the plan's bound
   int mix_allowance = L_MIX;
@@ -399,6 +402,16 @@ module dauntless_tb;
     if (group_max > 0 && held >= 2 * group_max + HOLD_MARGIN)
       report_error($sformatf("beat accepted while the engine held %0d samples, limit %0d", held, 2 * group_max + HOLD_MARGIN));
 
+    // Check that no beat enters in the cycle after the sink held one back
+    // s_axis_tready is a register, so a beat can still enter in the first cycle of a
+    // hold. Only the first such beat of a transform is reported, to keep other errors
+    // in view.
+    if (sink_held_back && serial != held_back_serial) begin
+      held_back_serial = serial;
+      report_error($sformatf("beat %0d of transform %0d accepted in the cycle after the sink held a beat back",
+                             source_beat, serial));
+    end
+
     if (source_beat == 0) begin
       frame_in_first[serial] = cycle;
       frame_accepted[serial] = 1'b1;
@@ -518,6 +531,7 @@ module dauntless_tb;
       drain_target = beats_out + longint'(held);
     end
     if (drain_window && !sink_stopped && beats_out >= drain_target) drain_window = 1'b0;
+    sink_held_back = m_axis_tvalid && !m_axis_tready && rst_n && !outputs_unchecked;
   endfunction
 
   // Output monitor
