@@ -39,11 +39,9 @@ Plan review
      - high
      - The descriptor is a slot in the ring, so waiting frames need no queue.
        Input is accepted while the samples held in the engine stay below
-       2·N\ :sub:`max` + 232 (160 at first, raised for row 16). Once the sink
-       has taken a beat that it held back, the limit is 2·N\ :sub:`max` until
-       the engine next holds no sample, and a transform starts only while
-       fewer than 2·N\ :sub:`max` − 400 samples are held, which bounds the
-       backlog after back-pressure.
+       2·N\ :sub:`max` + 232 (160 at first, raised for row 16), and not
+       while the sink holds a beat back, so back-pressure leaves no backlog
+       behind it.
      - Cycle model back-pressure cases; bench runs ``backpressure`` (10,000 and
        20,000 cycles, latency of every later transform) and ``drain_latency``.
      - passed

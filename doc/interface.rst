@@ -63,12 +63,9 @@ is low in reset, while the engine is disabled between transforms, and while the
 samples held in the engine (accepted but not yet taken by the sink; the beats of
 a dropped transform are not held) reach 2·N\ :sub:`max` + 232, where
 N\ :sub:`max` is the largest N accepted since the engine last held no sample.
-Once the sink takes a beat that it had held back (``m_axis_tvalid`` high and
-``m_axis_tready`` low in the cycle before), the limit is 2·N\ :sub:`max`
-instead, until the engine next holds no sample, and the first beat of a
-transform is taken only while the engine holds fewer than
-2·N\ :sub:`max` − 400 samples, so a backlog built under back-pressure does not
-stay in the engine. When the source offers each beat two
+It is also low in every cycle after one in which the sink holds a beat back
+(``m_axis_tvalid`` high and ``m_axis_tready`` low), so the engine takes no beat
+while the sink stops. When the source offers each beat two
 cycles after the previous one was accepted and the sink has been ready since the
 engine last held no sample, ``s_axis_tready`` is never low for more than 8
 cycles in a row, except where the limit of sixteen transforms in flight stops
@@ -283,7 +280,7 @@ Odd twiddle write, then ``presetn``            The access ends with the reset, t
 Read of a counter while it changes             The snapshot before or after the change
 W1C of a sticky bit as a new snapshot sets it  The bit stays set
 Read of ``STATUS`` right after ``presetn``     Waits for the first snapshot
-Back-pressure and a new transform              First beat accepted while the engine is below its start limit
+Sink holds a beat back while tready is high     That cycle's beat is accepted, the next one waits for the sink
 =============================================  ==================================================================
 
 Test mode

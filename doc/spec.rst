@@ -231,19 +231,22 @@ SRAM stage and in the output unit, and the block has not been redesigned for it.
 The input accepts while the samples held in the engine stay below
 2·N\ :sub:`max` + 232. A run of equal transforms at the input rate holds about
 2·N samples (one frame arriving and one in the pipe), so the limit does not stop
-a source that keeps to the rate. Once the sink takes a beat that it held back,
-the limit is 2·N\ :sub:`max` until the engine next holds no sample, and a
-transform starts only while fewer than 2·N\ :sub:`max` − 400 samples are held.
-A transform that arrives behind H held samples waits 2H cycles and every output
-idle within that wait. After back-pressure the source keeps the engine at its
-limit, and a transform larger than those ahead of it still needs an output idle
-before its first sample (766 cycles for 3,072 behind 288 in the cycle model),
-because its read lags behind the backlog. Waiting behind 2·N\ :sub:`max` samples
-leaves only 414 cycles of the mixed-size bound for such idles. The start limit
-leaves 1,214. The margin of 400 is set from the cycle model's back-pressure
-cases and 620 random sequences with a sink stop, in which 300 misses the bound
-by 163 cycles and 400 keeps every transform accepted after the drain at least
-145 cycles within it.
+a source that keeps to the rate.
+
+The input also takes no beat while the sink holds one back. A transform waits
+2H cycles behind H held samples, plus the output idles within that wait, so an
+input that kept taking beats through a sink stop would leave a source that keeps
+to the rate running against the input limit for as long as it keeps sending, and
+the transforms behind that backlog would miss the latency bound. Stopping the
+input with the sink leaves the engine, when the sink resumes, with the samples it
+held when the sink stopped and the few that the pipe moved into the output FIFO
+meanwhile, so the stop delays the stream without changing its pacing. In the
+cycle model, runs of 600, 216 and 3,240 points keep 2.000 cycles a sample in and
+out after a stop of 2,000 cycles, and every transform accepted after the drain
+stays within the mixed-size bound in the back-pressure cases and in 1,080 random
+sequences of forty transforms with one stop of 1 to 20,000 cycles, with at least
+145 cycles to spare (``python3 -m model.cycle_model --stop-search``). That is
+evidence from the model, not a proof.
 
 The headroom of 232 samples is 160 plus the minimum holds of the SRAM stages
 (12, 12, 12 and 36 slots). A frame held by fewer slots than the minimum hold of
@@ -262,9 +265,10 @@ Timing, throughput and latency
 ------------------------------
 
 The pipe advances one sample every two cycles, and all stages stall together.
-``m_axis_tready`` reaches only the output FIFO. The FIFO raises the pipe's
-advance request from its free space, registered, with room for the samples
-already in flight when the request drops.
+``m_axis_tready`` reaches the output FIFO and the input's ``s_axis_tready``
+register, never the pipe. The FIFO raises the pipe's advance request from its
+free space, registered, with room for the samples already in flight when the
+request drops.
 
 A frame that enters an empty engine arrives in 2(N − 1) cycles and spends
 2(N − 1) cycles in the delay lines, because the stage delays add up to N − 1
@@ -496,13 +500,9 @@ Changes after the freeze, each with its reason:
 * The read-out clamps to W bits and reports the clamp, because at W = 14 a gain
   of 65,535 on full-scale samples wrapped the rounded value and left
   ``STATUS.SAT`` at 0 (a failing bench check).
-* After back-pressure the input limit stays at 2·N\ :sub:`max` until the engine
-  holds no sample, because the allowance above it came back once the backlog
-  had drained and later transforms missed their latency bound (a failing bench
-  check).
-* After back-pressure a transform starts only while fewer than
-  2·N\ :sub:`max` − 400 samples are held, because a source that keeps to the rate
-  held the engine at 2·N\ :sub:`max` after the drain, and a transform behind a
-  larger one missed the latency bound by 351 cycles (a failing bench check).
+* The input takes no beat while the sink holds one back, because a source that
+  kept to the rate after a sink stop otherwise held the engine at its input
+  limit, and later transforms missed their latency bound (failing bench
+  checks).
 
 The outline stays as derived, and the routed layout keeps 56% utilization.

@@ -18,8 +18,6 @@ PORT_CYCLES = latency.PORT_CYCLES
 
 RING_SLOTS = 7168
 INPUT_LIMIT_EXTRA = 160 + sum(plan_rules.H_MIN)
-# After back-pressure a transform starts only while at most 2 N_max minus this many samples are held
-BACKLOG_START_MARGIN = 400
 LATENCY_EXTRA = 72
 TREADY_LIMIT = 8
 FIFO_DEPTH = 16
@@ -96,12 +94,11 @@ class Sink:
 
 
 class Engine:
-    def __init__(self, table, f_max=plan_rules.F_MAX, limit_extra=INPUT_LIMIT_EXTRA,
-                 start_margin=BACKLOG_START_MARGIN):
+    def __init__(self, table, f_max=plan_rules.F_MAX, limit_extra=INPUT_LIMIT_EXTRA, stop_with_sink=True):
         self.table = table
         self.f_max = f_max
         self.limit_extra = limit_extra
-        self.start_margin = start_margin
+        self.stop_with_sink = stop_with_sink
         self.cycle = 0
         self.slot = 0
         self.slot_go = True
@@ -121,7 +118,6 @@ class Engine:
         self.last_pop_cycle = None
         self.last_pop_frame = None
         self.beat_waiting = False
-        self.backlog = False
 
         # Records
         self.max_ring = 0
@@ -254,14 +250,9 @@ class Engine:
             self.tready_low_run = 0
 
         # Output handshake
-        # A beat that the sink held back and then takes keeps the limit at
-        # 2 N_max until the engine holds no sample, and a transform starts
-        # only while at most 2 N_max - start_margin samples are held.
         offered_out = bool(self.fifo) and self.fifo[0][2] <= cycle
         if offered_out and sink.ready(cycle):
             self.pop()
-            if self.beat_waiting:
-                self.backlog = True
         self.beat_waiting = offered_out and not sink.ready(cycle)
 
         # Advance the pipe and register the next slot's advance
@@ -272,15 +263,15 @@ class Engine:
 
         if self.held == 0:
             self.n_max = 0
-            self.backlog = False
         self.max_held = max(self.max_held, self.held)
         self.max_held_over = max(self.max_held_over, self.held - 2 * self.n_max)
         self.max_ring = max(self.max_ring, self.ring_used)
         ring_room = self.ring_used + 2 <= RING_SLOTS
-        limit = 2 * self.n_max + (0 if self.backlog else self.limit_extra)
-        if self.backlog and self.arriving is None:
-            limit = 2 * self.n_max - self.start_margin
+        # Take no beat in the cycle after one in which the sink holds a beat back
+        limit = 2 * self.n_max + self.limit_extra
         self.tready = self.held + 1 <= limit and ring_room
+        if self.stop_with_sink and self.beat_waiting:
+            self.tready = False
         self.cycle += 1
 
     def busy(self):
@@ -288,8 +279,8 @@ class Engine:
 
 
 def simulate(size_indices, table, gaps=None, sink_windows=(), f_max=plan_rules.F_MAX,
-             limit_extra=INPUT_LIMIT_EXTRA, limit_cycles=5_000_000, start_margin=BACKLOG_START_MARGIN):
-    engine = Engine(table, f_max, limit_extra, start_margin)
+             limit_extra=INPUT_LIMIT_EXTRA, limit_cycles=5_000_000, stop_with_sink=True):
+    engine = Engine(table, f_max, limit_extra, stop_with_sink)
     source = Source([table[index]["n"] for index in size_indices], gaps)
     sink = Sink(sink_windows)
     while not source.done() or engine.busy():
@@ -467,7 +458,28 @@ BACKLOG_CASES = (
      (180, 48, 432, 960, 2700, 96, 2304, 240, 3072, 2700, 108, 60, 108, 48, 240,
       36, 180, 24, 144, 432, 1152, 2304, 540, 1296, 288, 96, 180, 96, 432, 1728),
      (497, 10_000)),
+    ("Forty sizes from 360, sink stalled 6,804 cycles from cycle 2,669",
+     (360, 480, 1500, 2304, 180, 180, 3240, 2304, 384, 3240, 180, 36, 24, 2304, 432, 288, 960, 2304, 120, 192,
+      1152, 1152, 1296, 1200, 1800, 900, 960, 1200, 768, 384, 1944, 540, 2304, 432, 288, 1536, 324, 2880, 900, 768),
+     (2669, 6804)),
 )
+
+# Runs of one size with one sink stop of 2,000 cycles, and the first transform of the second half
+RATE_CASES = (
+    ("Sixty of 600, sink stalled from cycle 2,895", 600, 60, (2895, 2000)),
+    ("150 of 216, sink stalled from cycle 1,359", 216, 150, (1359, 2000)),
+    ("Sixteen of 3,240, sink stalled from cycle 13,455", 3240, 16, (13455, 2000)),
+)
+RATE_LIMIT = 2.01
+
+
+def second_half_rates(engine):
+    """Input and output cycles per sample over the second half of the transforms."""
+    frames = engine.frames[len(engine.frames) // 2:]
+    samples = sum(frame.n for frame in frames)
+    input_rate = (frames[-1].complete - frames[0].first_accept) / (samples - 1)
+    output_rate = (frames[-1].last_pop - frames[0].first_valid) / (samples - 1)
+    return input_rate, output_rate
 
 
 def run_cases(table, f_max=plan_rules.F_MAX, limit_extra=INPUT_LIMIT_EXTRA, progress=True):
@@ -588,6 +600,29 @@ def short_hold_search(table, limit_extra=INPUT_LIMIT_EXTRA, repeats=6, smallest=
     return worst
 
 
+def sink_stop_search(table, count=1080, length=40):
+    """Smallest margin to 4 N_max + 72 + L_mix after the drain, over random sequences with one sink stop.
+
+    Sequence k draws its sizes, the stop's first cycle (0 to 39,999) and its length (1 to 20,000) from a
+    generator seeded with k.
+    """
+    import random
+
+    l_mix = mixed_allowance(table)
+    worst = None
+    for seed in range(count):
+        generator = random.Random(seed)
+        sequence = [generator.randrange(len(table)) for _ in range(length)]
+        window = (generator.randrange(0, 40_000), generator.randint(1, 20_000))
+        engine, sink = simulate(sequence, table, sink_windows=[window])
+        margin = summarise(engine, sink)["mixed_margin"]
+        if margin is not None and (worst is None or margin + l_mix < worst[0]):
+            worst = (margin + l_mix, seed, window)
+        if (seed + 1) % 120 == 0:
+            print(f"{seed + 1} sequences, smallest margin {worst[0]} cycles", flush=True)
+    return worst
+
+
 def print_summary(l_mix, results, f_max, limit_extra):
     figures = worst_figures(results)
     placeholders = [unit.name.split(",")[0].lower() for unit in latency.UNITS if unit.placeholder]
@@ -630,7 +665,14 @@ def main():
     parser.add_argument("--limit-extra", type=int, default=INPUT_LIMIT_EXTRA)
     parser.add_argument("--summary", action="store_true", help="print only the worst figures")
     parser.add_argument("--search", action="store_true", help="search repeated short holds for input stalls")
+    parser.add_argument("--stop-search", action="store_true",
+                        help="latency after the drain in random sequences with one sink stop")
     arguments = parser.parse_args()
+    if arguments.stop_search:
+        margin, seed, window = sink_stop_search(dauntless_model.default_table())
+        print(f"smallest margin to 4*N_max + 72 + L_mix after the drain: {margin} cycles "
+              f"(sequence {seed}, sink stopped {window[1]} cycles from cycle {window[0]})")
+        return
     if arguments.search:
         stall, sequence = short_hold_search(dauntless_model.default_table(), arguments.limit_extra)
         start = "none" if sequence is None else ", ".join(f"{size:,}" for size in sequence)

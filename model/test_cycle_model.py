@@ -158,38 +158,54 @@ def test_repeated_short_holds_stay_within_input_limit():
 
 
 def test_transforms_after_backlog_meet_mixed_bound():
-    # Without the start margin the source holds the engine at 2*N_max after the drain
+    # An input that keeps taking beats while the sink stops fills the engine to its limit
+    misses = 0
     for name, sizes, window in cycle_model.BACKLOG_CASES:
-        for margin in (0, cycle_model.BACKLOG_START_MARGIN):
-            _, summary = run(list(sizes), sink_windows=[window], start_margin=margin)
+        for stop_with_sink in (False, True):
+            _, summary = run(list(sizes), sink_windows=[window], stop_with_sink=stop_with_sink)
             worst = summary["worst_excess"]
-            print(f"  {name}, start margin {margin}: {summary['unchecked']} transforms before the drain, "
+            print(f"  {name}, input {'stops' if stop_with_sink else 'runs'} with the sink: "
+                  f"{summary['unchecked']} transforms before the drain, "
                   f"latency above 4*N_max + 72 at most {worst} cycles, L_mix {L_MIX}")
-            if margin == 0:
-                assert worst > L_MIX
-            else:
+            if stop_with_sink:
                 assert worst <= L_MIX
+            else:
+                misses += worst > L_MIX
             assert summary["unchecked"] < len(sizes)
+    assert misses == len(cycle_model.BACKLOG_CASES)
+
+
+def test_rate_after_sink_stop():
+    for name, size, count, window in cycle_model.RATE_CASES:
+        engine, _ = run([size] * count, sink_windows=[window])
+        input_rate, output_rate = cycle_model.second_half_rates(engine)
+        print(f"  {name}: input {input_rate:.3f}, output {output_rate:.3f} cycles a sample")
+        assert input_rate <= cycle_model.RATE_LIMIT
+        assert output_rate <= cycle_model.RATE_LIMIT
+
+    # Idle cycles between transforms show as a lower rate
+    engine, _ = run([216] * 20, gaps=[0] + [10] * 19)
+    input_rate, output_rate = cycle_model.second_half_rates(engine)
+    print(f"  216 with 10 idle cycles between: input {input_rate:.3f}, output {output_rate:.3f}")
+    assert input_rate > cycle_model.RATE_LIMIT
+    assert output_rate > cycle_model.RATE_LIMIT
 
 
 def test_defaults():
     assert plan_rules.F_MAX == 16
     assert cycle_model.INPUT_LIMIT_EXTRA == 232
-    assert cycle_model.BACKLOG_START_MARGIN == 400
     engine, _ = run([12])
     assert engine.f_max == 16
     assert engine.limit_extra == 232
-    assert engine.start_margin == 400
+    assert engine.stop_with_sink
 
     # The input limits of the RTL package
     import re
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
     with open(os.path.join(root, "rtl", "dft_pkg.sv")) as handle:
         text = handle.read()
-    for name, value in (("INPUT_LIMIT_EXTRA", cycle_model.INPUT_LIMIT_EXTRA),
-                        ("BACKLOG_START_MARGIN", cycle_model.BACKLOG_START_MARGIN)):
-        match = re.search(rf"localparam int {name} = (\d+);", text)
-        assert match and int(match.group(1)) == value, name
+    match = re.search(r"localparam int INPUT_LIMIT_EXTRA = (\d+);", text)
+    assert match and int(match.group(1)) == cycle_model.INPUT_LIMIT_EXTRA
 
 
 def test_input_stall_is_measured():

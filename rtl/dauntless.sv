@@ -173,7 +173,7 @@ module dauntless
   logic        len_err;
   logic        size_err;
   logic        beat_done;
-  logic        held_beat_done;
+  logic        beat_held;
   logic        frame_done;
   logic        tw_we;
   logic [7:0]  tw_addr;
@@ -281,7 +281,7 @@ module dauntless
     .size_idx_a     (size_idx_a),
     .size_n_a       (size_n_a),
     .beat_done      (beat_done),
-    .held_beat_done (held_beat_done),
+    .beat_held      (beat_held),
     .write_request  (write_request),
     .write_word     (write_word),
     .write_data     (write_data),
@@ -727,7 +727,7 @@ module dauntless
     .m_axis_tready(m_axis_tready),
     .slot_request (slot_request),
     .beat_done    (beat_done),
-    .held_beat_done(held_beat_done),
+    .beat_held    (beat_held),
     .frame_done   (frame_done),
     .sat_frame    (sat_frame),
     .output_empty (output_empty)

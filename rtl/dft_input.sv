@@ -21,7 +21,7 @@ module dft_input (
   input  logic [11:0]  size_n_a,
 
   input  logic         beat_done,
-  input  logic         held_beat_done,
+  input  logic         beat_held,
 
   output logic         write_request,
   output logic [10:0]  write_word,
@@ -46,9 +46,6 @@ module dft_input (
 
   // Half the held samples allowed beyond 2 N_max
   localparam int LIMIT_HALF_EXTRA = dft_pkg::INPUT_LIMIT_EXTRA / 2;
-
-  // Half the held samples below 2 N_max for a transform's start after back-pressure
-  localparam int START_MARGIN_HALF = dft_pkg::BACKLOG_START_MARGIN / 2;
 
   function automatic logic [12:0] slot_step(input logic [12:0] slot, input logic [1:0] amount);
     logic [13:0] sum;
@@ -423,36 +420,17 @@ module dft_input (
   logic [11:0] largest_next;
   logic [11:0] limit_half;
   logic [12:0] held_limit;
-  logic [11:0] start_half;
-  logic [12:0] start_limit;
 
   assign no_samples_held = held == 13'd0;
   assign largest_base = no_samples_held ? 12'd0 : largest_n;
   assign largest_next = (start_keep && size_n_a > largest_base) ? size_n_a : largest_base;
   assign held_limit = {limit_half, 1'b0};
-  assign start_limit = {start_half, 1'b0};
-
-  // Drop the extra allowance after back-pressure
-  // Once the sink has taken a beat that it held back, the limit stays at
-  // 2 N_max until the engine holds no sample, and a transform starts only
-  // while at most 2 N_max - BACKLOG_START_MARGIN samples are held. A source
-  // that keeps to the rate would otherwise hold the engine at its limit, and
-  // a transform would wait for 2 N_max samples and the output idles among
-  // them, which is more than the mixed-size latency bound allows.
-  logic        backlog;
-  logic        backlog_next;
-  logic [11:0] start_base;
-
-  assign backlog_next = (backlog | held_beat_done) & ~no_samples_held;
-  assign start_base = (largest_n > 12'(START_MARGIN_HALF)) ? largest_n - 12'(START_MARGIN_HALF) : 12'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       held <= 13'd0;
       largest_n <= 12'd0;
       limit_half <= 12'(LIMIT_HALF_EXTRA);
-      start_half <= 12'(LIMIT_HALF_EXTRA);
-      backlog <= 1'b0;
     end else begin
       held <= held + 13'(store) - 13'(beat_done) - (discard ? 13'(beats_kept) : 13'd0);
       largest_n <= largest_next;
@@ -460,9 +438,7 @@ module dft_input (
       // Raise the limit a cycle after N_max to keep the size table read off
       // the adder. The lag can hold a beat back for one cycle at the start of
       // a larger frame, never longer.
-      limit_half <= largest_n + (backlog_next ? 12'd0 : 12'(LIMIT_HALF_EXTRA));
-      start_half <= backlog_next ? start_base : largest_n + 12'(LIMIT_HALF_EXTRA);
-      backlog <= backlog_next;
+      limit_half <= largest_n + 12'(LIMIT_HALF_EXTRA);
     end
   end
 
@@ -494,44 +470,28 @@ module dft_input (
   logic               room_two;
   logic               room_three;
   logic               room;
-  logic signed [14:0] start_headroom;
-  logic               start_one;
-  logic               start_two;
-  logic               start_three;
-  logic               start_room;
 
   assign headroom = $signed({2'b00, held_limit}) - $signed({2'b00, held});
   assign room_one = headroom >= 15'sd1;
   assign room_two = headroom >= 15'sd2;
   assign room_three = headroom >= 15'sd3;
-  assign start_headroom = $signed({2'b00, start_limit}) - $signed({2'b00, held});
-  assign start_one = start_headroom >= 15'sd1;
-  assign start_two = start_headroom >= 15'sd2;
-  assign start_three = start_headroom >= 15'sd3;
 
   always_comb begin
     case ({accept, beat_valid})
-      2'b00: begin
-        room = room_one;
-        start_room = start_one;
-      end
-      2'b01, 2'b10: begin
-        room = room_two;
-        start_room = start_two;
-      end
-      default: begin
-        room = room_three;
-        start_room = start_three;
-      end
+      2'b00: room = room_one;
+      2'b01, 2'b10: room = room_two;
+      default: room = room_three;
     endcase
   end
 
-  // Apply the start limit while the next beat would open a transform
+  // Take no beat while the sink holds one back
+  // The engine then resumes with the samples that it held when the sink
+  // stopped, so a stop costs neither rate nor latency once those have left.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tready <= 1'b0;
     end else begin
-      tready <= (input_enable | port_open_next) & room & (port_open_next | start_room) & ring_room;
+      tready <= (input_enable | port_open_next) & room & ring_room & ~beat_held;
     end
   end
 

@@ -33,7 +33,7 @@ module dft_output #(
 
   output logic                               slot_request,
   output logic                               beat_done,
-  output logic                               held_beat_done,
+  output logic                               beat_held,
   output logic                               frame_done,
   output logic                               sat_frame,
   output logic                               output_empty
@@ -335,28 +335,18 @@ module dft_output #(
     end
   end
 
-  // Mark a beat that the sink holds back
-  logic beat_waiting;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      beat_waiting <= 1'b0;
-    end else begin
-      beat_waiting <= m_axis_tvalid & ~m_axis_tready;
-    end
-  end
+  // Flag a beat that the sink holds back
+  assign beat_held = m_axis_tvalid & ~m_axis_tready;
 
   // Report beats and frames
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beat_done <= 1'b0;
-      held_beat_done <= 1'b0;
       frame_done <= 1'b0;
       sat_frame <= 1'b0;
       output_empty <= 1'b1;
     end else begin
       beat_done <= handshake;
-      held_beat_done <= handshake & beat_waiting;
       frame_done <= last_taken;
       sat_frame <= last_taken & (sat_flag[out_id] | sat_set[out_id]);
       output_empty <= ~capture_valid & (count == 5'd0) & ~out_valid;

@@ -20,11 +20,6 @@ package dft_pkg;
   // that many samples to a source that keeps to the rate.
   localparam int INPUT_LIMIT_EXTRA = 232;
 
-  // Held samples below 2 N_max at which a transform may start after back-pressure
-  // The margin leaves room in the mixed-size bound for the output idles within a transform's wait. It is
-  // set from the cycle model's back-pressure cases, in which 300 is too little.
-  localparam int BACKLOG_START_MARGIN = 400;
-
   // Mantissa width range
   localparam int MANTISSA_W_DEFAULT = 14;
   localparam int MANTISSA_W_MIN = 14;
