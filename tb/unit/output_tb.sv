@@ -36,7 +36,7 @@ module output_tb #(
   logic        m_axis_tready = 1'b0;
   logic        slot_request;
   logic        beat_done;
-  logic        held_beat_done;
+  logic        beat_held;
   logic        frame_done;
   logic        sat_frame;
   logic        output_empty;
@@ -80,7 +80,7 @@ module output_tb #(
     .m_axis_tready(m_axis_tready),
     .slot_request (slot_request),
     .beat_done    (beat_done),
-    .held_beat_done(held_beat_done),
+    .beat_held    (beat_held),
     .frame_done   (frame_done),
     .sat_frame    (sat_frame),
     .output_empty (output_empty)
@@ -123,8 +123,7 @@ module output_tb #(
   int  stall_slots = 0;
   int  beat_done_count = 0;
   int  handshakes = 0;
-  int  held_done_count = 0;
-  bit  held_expected = 1'b0;
+  int  held_cycles = 0;
   int  ready_percent = 100;
   bit  traffic_on = 1'b0;
   bit  ready_always = 1'b1;
@@ -338,9 +337,16 @@ module output_tb #(
   int          last_beat_frame = -1;
 
   always @(posedge clk) begin
+    // Check the held-beat flag in every cycle, reset included
+    if (beat_held !== (m_axis_tvalid & ~m_axis_tready)) begin
+      fail($sformatf("beat_held %b with tvalid %b and tready %b", beat_held, m_axis_tvalid, m_axis_tready));
+    end
+    if (beat_held) begin
+      held_cycles++;
+    end
+
     if (!rst_n) begin
       waiting <= 1'b0;
-      held_expected <= 1'b0;
     end else begin
       // Check the handshake against the reference
       if (m_axis_tvalid && m_axis_tready) begin
@@ -386,14 +392,6 @@ module output_tb #(
           fail("beat changed while it waited");
         end
       end
-      // Report a held beat only when the sink takes it
-      if (held_beat_done !== held_expected) begin
-        fail($sformatf("held_beat_done %b, expected %b", held_beat_done, held_expected));
-      end
-      if (held_beat_done) begin
-        held_done_count++;
-      end
-      held_expected <= m_axis_tvalid && m_axis_tready && waiting;
 
       waiting <= m_axis_tvalid && !m_axis_tready;
       last_data <= m_axis_tdata;
@@ -469,15 +467,15 @@ module output_tb #(
     ready_always = always_ready;
     ready_percent = percent;
     settle_until = cycle + 100;
-    held_done_count = 0;
+    held_cycles = 0;
     repeat (cycles) @(posedge clk);
-    if (always_ready && held_done_count != 0) begin
-      fail($sformatf("%0d held beats reported with the sink always ready", held_done_count));
+    if (always_ready && held_cycles != 0) begin
+      fail($sformatf("beat held in %0d cycles with the sink always ready", held_cycles));
     end
-    if (!always_ready && held_done_count == 0) begin
-      fail("no held beat reported with a stalling sink");
+    if (!always_ready && held_cycles == 0) begin
+      fail("no beat held with a stalling sink");
     end
-    $display("  held beats taken %0d", held_done_count);
+    $display("  cycles with a beat held %0d", held_cycles);
     $display("  beats %0d, frames %0d, saturated frames %0d, highest storage level %0d, stalled slots %0d",
              beats, frames_out, sat_frames_out, max_count, stall_slots);
   endtask
@@ -525,8 +523,8 @@ module output_tb #(
     #0.2;
     rst_n = 1'b0;
     #0.05;
-    if (m_axis_tvalid !== 1'b0) begin
-      fail("m_axis_tvalid high after rst_n fell");
+    if (m_axis_tvalid !== 1'b0 || beat_held !== 1'b0) begin
+      fail("m_axis_tvalid or beat_held high after rst_n fell");
     end
     traffic_on = 1'b0;
     repeat (3) begin
