@@ -36,9 +36,9 @@ def record(op, value):
     return (op << 60) | value
 
 
-def mode(stall_percent=0, hold=0, delay=40, measure=0, fetch_percent=0, steady=0):
+def mode(stall_percent=0, hold=0, delay=40, measure=0, fetch_percent=0, limit=0):
     return record(OP_MODE, stall_percent | (hold << 8) | (delay << 16) | (measure << 32)
-                  | (fetch_percent << 40) | (steady << 48))
+                  | (fetch_percent << 40) | (limit << 48))
 
 
 def sign_field(value, bits):
@@ -191,45 +191,36 @@ def input_cases(args):
         writer.good_frame(rng, 3, fixed_gap(1))
     writer.stimulus.append(record(OP_DRAIN, 0))
 
-    # Held samples reach 2 N_max + 232 with the sink held, which the bench
-    # checks and then releases
-    writer.stimulus.append(mode(hold=1, delay=40))
-    for frame in range(4):
-        writer.good_frame(rng, 15, fixed_gap(0))
-    writer.stimulus.append(mode(hold=0, delay=40))
-    writer.stimulus.append(record(OP_DRAIN, 0))
-
-    # A sink that holds back beats and then releases them, with the source at
-    # one beat a cycle. The input must stay stopped until the held samples are
-    # down to 2 N_max, which the bench checks at the first beat after each
-    # release.
-    for size_index in (8, 27):
+    # A held sink with the source at one beat a cycle. The first samples of
+    # frames of 72 and 120 reach the sink before the engine is full, so the
+    # hold must stop the input with the samples held when it began. Frames of
+    # 300 and 864 fill the engine to 2 N_max + 232 first. The bench checks the
+    # stop and then releases the sink.
+    for size_index in (5, 8, 15, 27):
         writer.stimulus.append(mode(hold=1, delay=40))
-        for frame in range(4):
+        for frame in range(6):
             writer.good_frame(rng, size_index, fixed_gap(0))
         writer.stimulus.append(mode(hold=0, delay=40))
         writer.stimulus.append(record(OP_DRAIN, 0))
 
-    # A sink that never holds a beat back, with the source at one beat a cycle
-    # and mixed sizes. The held samples pass 2 N_max and the lower limit must
-    # never apply.
-    writer.stimulus.append(mode(delay=40, steady=1))
+    # A ready sink with the source at one beat a cycle and mixed sizes. The
+    # pipe drains one sample every two cycles, so the held samples must reach
+    # exactly 2 N_max + 232.
+    writer.stimulus.append(mode(delay=40, limit=1))
     for frame in range(16):
         writer.good_frame(rng, int(rng.integers(0, 24)), fixed_gap(0))
     writer.stimulus.append(record(OP_DRAIN, 0))
-    writer.stimulus.append(mode(delay=40))
 
     # Transforms of 10,000 beats that are dropped, one with a size index of 53
-    # and one of 12 samples without tlast, between frames of 300 with the sink
-    # held. Their beats must not count towards the limit, which the bench
-    # checks when the frames of 300 stop the input.
-    writer.stimulus.append(mode(hold=1, delay=40))
+    # and one of 12 samples without tlast, between frames of 300 with a ready
+    # sink. Their beats must not count towards the limit, which the frames of
+    # 300 must then reach exactly.
+    writer.stimulus.append(mode(delay=40, limit=1))
     writer.good_frame(rng, 15, fixed_gap(0))
     writer.bad_frame(rng, 53, 10000, fixed_gap(0))
     writer.bad_frame(rng, 0, 10000, fixed_gap(0))
     for frame in range(3):
         writer.good_frame(rng, 15, fixed_gap(0))
-    writer.stimulus.append(mode(hold=0, delay=40))
     writer.stimulus.append(record(OP_DRAIN, 0))
 
     # Descriptors in every lane of a word. Frames of different sizes queue in

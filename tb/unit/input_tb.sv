@@ -74,7 +74,7 @@ module input_tb #(
   logic [5:0]   size_idx_a;
   logic [11:0]  size_n_a;
   logic         beat_done = 1'b0;
-  logic         held_beat_done = 1'b0;
+  logic         beat_held = 1'b0;
   logic         write_request;
   logic [10:0]  write_word;
   logic [127:0] write_data;
@@ -127,7 +127,7 @@ module input_tb #(
     .size_idx_a     (size_idx_a),
     .size_n_a       (size_n_a),
     .beat_done      (beat_done),
-    .held_beat_done (held_beat_done),
+    .beat_held      (beat_held),
     .write_request  (write_request),
     .write_word     (write_word),
     .write_data     (write_data),
@@ -215,7 +215,7 @@ module input_tb #(
   int  sink_delay = 40;
   bit  measure = 1'b0;
   bit  stop_check = 1'b0;
-  bit  steady_check = 1'b0;
+  bit  limit_check = 1'b0;
 
   always_ff @(posedge clk) begin
     slot_request <= ($urandom_range(99) >= stall_percent);
@@ -238,7 +238,8 @@ module input_tb #(
   int          low_run = 0;
   int          low_run_max = 0;
   int          stall_run = 0;
-  int          hold_checks = 0;
+  int          limit_stops = 0;
+  int          sink_stops = 0;
   int          reset_quiet = 0;
   longint      last_accept_cycle = 0;
   longint      frame_last_beat [$];
@@ -247,15 +248,16 @@ module input_tb #(
   bit          store_expected = 1'b0;
   bit          beat_kept = 1'b0;
   int          dropped_beats = 0;
-  bit          backlog_model = 1'b0;
-  int          backlog_age = 0;
-  bit          drain_pending = 1'b0;
-  int          drain_checks = 0;
-  int          steady_above = 0;
+  bit          held_before = 1'b0;
+  int          held_at_hold = 0;
+  bit          hold_took_beat = 1'b0;
+  int          held_cycles = 0;
+  int          late_beats = 0;
+  int          limit_fills = 0;
+  int          mode_fills = 0;
 
-  // The unit applies the lower limit two cycles after the held beat is taken
   function automatic int limit_model();
-    return 2 * largest_model + ((backlog_model && backlog_age >= 2) ? 0 : INPUT_LIMIT_EXTRA);
+    return 2 * largest_model + INPUT_LIMIT_EXTRA;
   endfunction
 
   always @(posedge clk) begin
@@ -265,6 +267,7 @@ module input_tb #(
     if (!rst_n) begin
       reset_quiet = 3;
       store_check = 1'b0;
+      held_before = 1'b0;
     end else begin
       if (reset_quiet > 0) begin
         reset_quiet--;
@@ -298,17 +301,16 @@ module input_tb #(
       if (accept) begin
         last_accept_cycle = cycle;
 
-        // The first beat after a release finds the backlog drained
-        if (drain_pending && backlog_age >= 2) begin
-          if (held_model > 2 * largest_model) begin
-            fail($sformatf("input resumed after back-pressure with %0d samples held, N_max %0d", held_model,
-                           largest_model));
+        // Check that no beat enters right after the sink held one back
+        // tready is a register, so a beat may still enter in the first cycle of
+        // a hold. Only the first late beat is an error at once, so that the
+        // checks of later cases still run, and the rest are counted at the end.
+        if (held_before) begin
+          if (late_beats == 0) begin
+            fail($sformatf("beat accepted in the cycle after the sink held one back, %0d samples held",
+                           held_model));
           end
-          drain_checks++;
-          drain_pending = 1'b0;
-        end
-        if (steady_check && held_model >= 2 * largest_model && largest_model > 0) begin
-          steady_above++;
+          late_beats++;
         end
 
         if (port_state == PORT_BETWEEN && size < SIZES && !s_axis_tlast) begin
@@ -363,28 +365,25 @@ module input_tb #(
         if (!beat_kept) begin
           dropped_beats++;
         end
+        if (beat_kept && held_model == limit_model()) begin
+          limit_fills++;
+          mode_fills++;
+        end
       end
 
       if (beat_done) begin
         held_model--;
       end
 
-      // Follow the lower limit after back-pressure
-      if (held_beat_done && held_model > 2 * largest_model) begin
-        if (!backlog_model) begin
-          backlog_age = 0;
-        end
-        backlog_model = 1'b1;
-        drain_pending = 1'b1;
-      end else if (backlog_model) begin
-        backlog_age++;
+      // Note the held samples as the sink starts to hold a beat back
+      if (beat_held && !held_before) begin
+        held_at_hold = held_model;
+        hold_took_beat = accept;
       end
-      if (backlog_model && held_model <= 2 * largest_model) begin
-        backlog_model = 1'b0;
+      if (beat_held) begin
+        held_cycles++;
       end
-      if (steady_check && dut_input.backlog) begin
-        fail("lower limit applied with a sink that never held a beat back");
-      end
+
       if (len_err) begin
         len_errors_seen++;
       end
@@ -394,7 +393,7 @@ module input_tb #(
 
       // tready may lag the model by a few cycles, never more
       if (s_axis_tvalid && !s_axis_tready && (input_enable || port_state != PORT_BETWEEN)
-          && held_model + 3 <= limit_model() && reset_quiet == 0) begin
+          && held_model + 3 <= limit_model() && reset_quiet == 0 && !held_before) begin
         low_run++;
         if (low_run > low_run_max) begin
           low_run_max = low_run;
@@ -407,20 +406,32 @@ module input_tb #(
         low_run = 0;
       end
 
-      // Check the limit once the held sink has stopped the source
+      // Check where a held sink has stopped the source
+      // A hold that begins while the input takes beats stops it with the
+      // samples held at the hold's first cycle. Otherwise the input must have
+      // stopped at its limit.
       if (sink_hold && s_axis_tvalid && !s_axis_tready) begin
         stall_run++;
         if (stall_run == 200) begin
-          if (held_model != limit_model()) begin
-            fail($sformatf("input stopped at %0d samples held, expected %0d", held_model, limit_model()));
+          automatic int expected = (beat_held && hold_took_beat) ? held_at_hold : limit_model();
+          if (held_model != expected) begin
+            fail($sformatf("input stopped at %0d samples held, expected %0d (limit %0d)", held_model, expected,
+                           limit_model()));
           end
-          hold_checks++;
+          if (expected < limit_model()) begin
+            sink_stops++;
+          end else begin
+            limit_stops++;
+          end
+          $display("  cycle %0d: input stopped with the sink held at %0d samples held, limit %0d", cycle,
+                   held_model, limit_model());
           sink_hold = 1'b0;
         end
       end else begin
         stall_run = 0;
       end
 
+      held_before = beat_held;
       enable_before = input_enable;
       open_before = port_state != PORT_BETWEEN;
     end
@@ -434,7 +445,6 @@ module input_tb #(
   } sink_entry_t;
 
   sink_entry_t sink_queue [$];
-  bit          sink_held_back = 1'b0;
   int          in_flight = 0;
   int          in_flight_max = 0;
   longint      last_desc_cycle = 0;
@@ -443,21 +453,18 @@ module input_tb #(
     if (!rst_n) begin
       sink_queue.delete();
       beat_done <= 1'b0;
-      held_beat_done <= 1'b0;
+      beat_held <= 1'b0;
       frame_done <= 1'b0;
-      sink_held_back = 1'b0;
       in_flight = 0;
     end else begin
+      automatic bit sink_valid = sink_queue.size() > 0 && sink_queue[0].ready_at <= cycle;
+      automatic bit sink_ready = !sink_hold;
+
       beat_done <= 1'b0;
-      held_beat_done <= 1'b0;
+      beat_held <= sink_valid && !sink_ready;
       frame_done <= 1'b0;
-      if (sink_hold && sink_queue.size() > 0 && sink_queue[0].ready_at <= cycle) begin
-        sink_held_back = 1'b1;
-      end
-      if (!sink_hold && sink_queue.size() > 0 && sink_queue[0].ready_at <= cycle) begin
+      if (sink_valid && sink_ready) begin
         beat_done <= 1'b1;
-        held_beat_done <= sink_held_back;
-        sink_held_back = 1'b0;
         frame_done <= sink_queue[0].last;
         if (sink_queue[0].last) begin
           in_flight--;
@@ -668,8 +675,6 @@ module input_tb #(
     port_state = PORT_BETWEEN;
     held_model = 0;
     largest_model = 0;
-    backlog_model = 1'b0;
-    drain_pending = 1'b0;
     frame_last_beat.delete();
     for (int frame = 0; frame < stream_frame; frame++) frame_last_beat.push_back(0);
 
@@ -727,10 +732,14 @@ module input_tb #(
           sink_hold = word[8];
           sink_delay = word[31:16];
           measure = word[32];
-          if (steady_check && !word[48] && steady_above == 0) begin
-            fail("the held samples never passed 2 N_max with a steady sink");
+          if (limit_check && mode_fills == 0) begin
+            fail("the held samples never reached 2 N_max + 232 with a ready sink");
+          end else if (limit_check) begin
+            $display("  cycle %0d: beats that filled the engine to 2 N_max + 232 with a ready sink: %0d", cycle,
+                     mode_fills);
           end
-          steady_check = word[48];
+          limit_check = word[48];
+          mode_fills = 0;
         end
         OP_ENABLE: input_enable = word[0];
         OP_RESET: begin
@@ -775,11 +784,14 @@ module input_tb #(
       fail($sformatf("errors seen: length %0d size %0d, expected %0d %0d", len_errors_seen, size_errors_seen,
                      len_errors_model, size_errors_model));
     end
-    if (drain_checks < 3) begin
-      fail($sformatf("the input resumed after back-pressure %0d times", drain_checks));
+    if (late_beats > 1) begin
+      fail($sformatf("%0d more beats accepted in the cycle after the sink held one back", late_beats - 1));
     end
-    if (hold_checks < 2) begin
-      fail($sformatf("the held-sample limit was reached %0d times", hold_checks));
+    if (sink_stops < 2) begin
+      fail($sformatf("a sink hold stopped the input below its limit %0d times", sink_stops));
+    end
+    if (limit_stops < 2) begin
+      fail($sformatf("the input stopped at its limit with the sink held %0d times", limit_stops));
     end
     if (in_flight_max != F_MAX) begin
       fail($sformatf("at most %0d frames were in flight", in_flight_max));
@@ -804,10 +816,11 @@ module input_tb #(
              len_errors_seen, size_errors_seen);
     $display("latency from the last beat to stage 1: %0d to %0d cycles over %0d frames", latency_min,
              latency_max, latency_count);
-    $display("ring wraps %0d, limit checks %0d, most frames in flight %0d, longest unexplained tready low %0d",
-             ring_wraps, hold_checks, in_flight_max, low_run_max);
-    $display("resumes after back-pressure %0d, steady-sink beats accepted above 2 N_max %0d", drain_checks,
-             steady_above);
+    $display("ring wraps %0d, most frames in flight %0d, longest unexplained tready low %0d", ring_wraps,
+             in_flight_max, low_run_max);
+    $display("stops at the limit with the sink held %0d, stops by a sink hold %0d, beats that filled the limit %0d",
+             limit_stops, sink_stops, limit_fills);
+    $display("cycles with a beat held at the sink %0d", held_cycles);
     $display("dropped beats %0d, descriptor lanes rewritten %0d %0d %0d %0d, fetched %0d %0d %0d %0d",
              dropped_beats, rewrite_lanes[0], rewrite_lanes[1], rewrite_lanes[2], rewrite_lanes[3],
              fetch_lanes[0], fetch_lanes[1], fetch_lanes[2], fetch_lanes[3]);
