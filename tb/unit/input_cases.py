@@ -36,9 +36,9 @@ def record(op, value):
     return (op << 60) | value
 
 
-def mode(stall_percent=0, hold=0, delay=40, measure=0, fetch_percent=0, limit=0):
+def mode(stall_percent=0, hold=0, delay=40, measure=0, fetch_percent=0, limit=0, sink_stall=0):
     return record(OP_MODE, stall_percent | (hold << 8) | (delay << 16) | (measure << 32)
-                  | (fetch_percent << 40) | (limit << 48))
+                  | (fetch_percent << 40) | (limit << 48) | (sink_stall << 49))
 
 
 def sign_field(value, bits):
@@ -144,8 +144,8 @@ def input_cases(args):
         writer.good_frame(rng, size_index, fixed_gap(1))
         writer.stimulus.append(record(OP_DRAIN, 0))
 
-    # Mixed sizes back to back with stalls and sink holds
-    writer.stimulus.append(mode(stall_percent=20, delay=200))
+    # Mixed sizes back to back with stalls and short sink holds
+    writer.stimulus.append(mode(stall_percent=20, delay=200, sink_stall=20))
     small = [i for i in range(sizes) if table[i]["n"] <= 240]
     for frame in range(90):
         size_index = int(rng.choice(small)) if rng.random() < 0.6 else int(rng.integers(0, sizes))

@@ -212,6 +212,7 @@ module input_tb #(
   // Bench modes
   int  stall_percent = 0;
   bit  sink_hold = 1'b0;
+  int  sink_stall_percent = 0;
   int  sink_delay = 40;
   bit  measure = 1'b0;
   bit  stop_check = 1'b0;
@@ -252,6 +253,7 @@ module input_tb #(
   int          held_at_hold = 0;
   bit          hold_took_beat = 1'b0;
   int          held_cycles = 0;
+  int          sink_holds = 0;
   int          late_beats = 0;
   int          limit_fills = 0;
   int          mode_fills = 0;
@@ -379,6 +381,7 @@ module input_tb #(
       if (beat_held && !held_before) begin
         held_at_hold = held_model;
         hold_took_beat = accept;
+        sink_holds++;
       end
       if (beat_held) begin
         held_cycles++;
@@ -459,6 +462,11 @@ module input_tb #(
     end else begin
       automatic bit sink_valid = sink_queue.size() > 0 && sink_queue[0].ready_at <= cycle;
       automatic bit sink_ready = !sink_hold;
+
+      // Stall a ready sink at random
+      if (sink_ready && sink_stall_percent != 0) begin
+        sink_ready = $urandom_range(99) >= sink_stall_percent;
+      end
 
       beat_done <= 1'b0;
       beat_held <= sink_valid && !sink_ready;
@@ -732,6 +740,7 @@ module input_tb #(
           sink_hold = word[8];
           sink_delay = word[31:16];
           measure = word[32];
+          sink_stall_percent = word[55:49];
           if (limit_check && mode_fills == 0) begin
             fail("the held samples never reached 2 N_max + 232 with a ready sink");
           end else if (limit_check) begin
@@ -787,6 +796,9 @@ module input_tb #(
     if (late_beats > 1) begin
       fail($sformatf("%0d more beats accepted in the cycle after the sink held one back", late_beats - 1));
     end
+    if (sink_holds < 1000) begin
+      fail($sformatf("the sink held a beat back %0d times", sink_holds));
+    end
     if (sink_stops < 2) begin
       fail($sformatf("a sink hold stopped the input below its limit %0d times", sink_stops));
     end
@@ -820,7 +832,7 @@ module input_tb #(
              in_flight_max, low_run_max);
     $display("stops at the limit with the sink held %0d, stops by a sink hold %0d, beats that filled the limit %0d",
              limit_stops, sink_stops, limit_fills);
-    $display("cycles with a beat held at the sink %0d", held_cycles);
+    $display("sink holds %0d, cycles with a beat held at the sink %0d", sink_holds, held_cycles);
     $display("dropped beats %0d, descriptor lanes rewritten %0d %0d %0d %0d, fetched %0d %0d %0d %0d",
              dropped_beats, rewrite_lanes[0], rewrite_lanes[1], rewrite_lanes[2], rewrite_lanes[3],
              fetch_lanes[0], fetch_lanes[1], fetch_lanes[2], fetch_lanes[3]);
