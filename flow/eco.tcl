@@ -24,6 +24,29 @@ global_route -start_incremental
 repair_design_with_test_inputs
 repair_timing -hold -hold_margin $eco_hold_margin
 repair_timing -setup -setup_margin $eco_setup_margin
+
+# Buffer the ports that the repairs left bare
+# A repair that rebuilds a cone of logic for timing can take in a port's buffer, and sign-off wants a
+# buffer or an inverter alone on every port net. The clock ports keep their trees instead.
+set bare_ports 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in {clk pclk}} {
+        continue
+    }
+    set buffered 1
+    foreach iterm [$net getITerms] {
+        if {![regexp {^(BUF|HB|INV)} [[[$iterm getInst] getMaster] getName]]} {
+            set buffered 0
+        }
+    }
+    if {!$buffered} {
+        set name [string map {[ _ ] {}} [$bterm getName]]
+        insert_buffer -buffer_cell $port_buffer -net $net -buffer_name ${name}_eco_buffer -net_name ${name}_eco_buffered
+        incr bare_ports
+    }
+}
+puts "eco: $bare_ports bare ports buffered"
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \

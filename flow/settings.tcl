@@ -104,3 +104,4 @@ set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILL
 # Routed repair
 set eco_hold_margin 8.0
 set eco_setup_margin 0.0
+set port_buffer BUFx3_ASAP7_75t_R
