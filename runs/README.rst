@@ -32,16 +32,20 @@ Date        Commit   Stage reached             WNS (ps)   TNS (ps)   Hold    Ove
 2026-12-24  7f1d116  detailed route, repair    +10.7      0          +10.4   0         0      52,492      2026-12-24-ninth-signoff.rst
 2026-12-24  58d96ce  global route, repair      +17.1      0          +8.8    0 (3)     \-     52,165      2026-12-24-tenth-signoff.rst
 2026-12-24  58d96ce  detailed route, repair    +18.1      0          +10.7   0         0      52,477      2026-12-24-tenth-signoff.rst
+2026-12-25  33de9ee  global route, repair      +20.7      0          +9.3    0 (3)     \-     52,246      2026-12-25-eleventh-signoff.rst
+2026-12-25  33de9ee  detailed route, repair    +18.5      0          +10.6   0         0      52,558      2026-12-25-eleventh-signoff.rst
+2026-12-25  fa9bdc2  detailed route, repair    +18.5      0          +10.6   0         0      52,558      2026-12-25-twelfth-signoff.rst
 ==========  =======  ========================  =========  =========  ======  ========  =====  ==========  ===============================
 
 (1) By synthesis's own path report with ideal clocks and fan-out wires. (2)
 Synthesized cell area, macros included. (3) Two or three (39 at 90a4480)
-global routing edges exceed the router's adjusted capacity, none its real one (four at 58d96ce). The 7fb34ca
+global routing edges exceed the router's adjusted capacity, none its real one (four at 58d96ce, six at 33de9ee). The 7fb34ca
 row used the outline of 387.1 x 257.0 µm before it was committed.
 
 The 2bb9f4c and f2207ed rows are rebuilds from an empty build folder, each on a
 replaced machine, with the same inputs as 1056fc2; each gave the same layout. The 7f1d116 row is the layout redone with new constraints,
-whose routed DEF is byte for byte that of 90a4480.
+whose routed DEF is byte for byte that of 90a4480. The fa9bdc2 row is the layout
+of 33de9ee with two port buffers that its routed repair adds.
 
 Whole sign-off runs: 2026-12-21-first-signoff.rst (layout of ed83cd2),
 2026-12-21-second-signoff.rst and 2026-12-22-third-signoff.rst (both on the
@@ -57,7 +61,10 @@ clamp, the input limit after back-pressure and the sensor's fast view) and
 2026-12-24-ninth-signoff.rst (the same layout, rebuilt at 7f1d116 with hold on
 the sensor's outputs timed from 0 ps at every corner) and
 2026-12-24-tenth-signoff.rst (the new layout of 58d96ce, with the start limit
-after back-pressure). Records of runs that judge no layout:
+after back-pressure) and 2026-12-25-eleventh-signoff.rst (the new layout of
+33de9ee, whose input stops while the sink holds a beat back; one electrical
+item failed) and 2026-12-25-twelfth-signoff.rst (that layout with two port
+buffers added by the routed repair of fa9bdc2). Records of runs that judge no layout:
 2026-12-22-mutant-survivors.rst (the third attempt at the five mutants that
 sign-off's check leaves alive), 2026-12-22-review-draws.rst (mutants and DRC
 windows drawn with other seeds) and 2026-12-22-memory-monitor.rst (the SRAM

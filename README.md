@@ -14,43 +14,44 @@ ASAP7, with 20 SRAMs and a thermal and droop sensor macro.
 
 The RTL was frozen at commit cc744aa and changed after that as the
 specification's section "RTL freeze" lists: the input headroom (commit
-1056fc2), the read-out clamp and the input limit after back-pressure (commits
-4b05600, d783002 and 90a4480), and the start limit after back-pressure (commit
-58d96ce). The sensor's fast timing view gives its outputs 0 ns after the clock
+1056fc2), the read-out clamp (commits 4b05600 and 90a4480), and the input's stop while
+the sink holds a beat back (commit 33de9ee), which replaced the limits after
+back-pressure of commits d783002 and 58d96ce. The sensor's fast timing view gives its outputs 0 ns after the clock
 since commit e5846a1, and since commit 7f1d116 the constraints time hold on the
 sensor's outputs from 0 ps at every corner. Layout figures come from the layout
-of commit 58d96ce (outline 379.3 x 252.72 µm), built by `make gds`. The
-sign-off figures come from the tenth whole sign-off run, at commit 58d96ce on
-that layout, which gave `SIGNOFF PASS dauntless: 28 passed` (runs/2026-12-24-tenth-signoff.rst, figures
+of commit fa9bdc2 (outline 379.3 x 252.72 µm), built by `make gds`, whose
+routed repair adds two port buffers to the layout of 33de9ee. The sign-off
+figures come from the twelfth whole sign-off run, at commit fa9bdc2 on that
+layout, which gave `SIGNOFF PASS dauntless: 28 passed` (runs/2026-12-25-twelfth-signoff.rst, figures
 in runs/signoff.csv). Later commits change only documents, run records and the
 layout pictures. `MANTISSA_W` is 14.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Clock, setup at SS 0.63 V 100 C, 5% derate | 888.9 ps, slack ≥ 0 | +24.3 ps in sign-off (+18.1 ps in the flow), TNS 0; both modes pass at every corner | `make gds`, sign-off `slack`, `corners` |
-| Hold at SS, TT and FF | slack ≥ 0 | +10.6 ps at FF in sign-off (+10.7 ps in the flow); on the sensor's capture flops, timed from 0 ps after the sensor's clock, +102.6 ps at SS, +74.0 ps at TT and +56.4 ps at FF | sign-off `slack` |
-| Throughput | 2.0 cycles a sample | 2.000 | bench `workload`, `out_cycles_per_sample` |
-| Bench run time | under 40 s for all runs | **missed**: 42.6 s for the nine earlier runs on the RTL of 58d96ce beside a layout run, 62.8 s for the ten runs beside the tenth whole sign-off run, and 67 s inside it | `tb/run_bench.sh`, sign-off `bench` |
+| Clock, setup at SS 0.63 V 100 C, 5% derate | 888.9 ps, slack ≥ 0 | +25.7 ps in sign-off (+18.5 ps in the flow), TNS 0; both modes pass at every corner | `make gds`, sign-off `slack`, `corners` |
+| Hold at SS, TT and FF | slack ≥ 0 | +10.3 ps at FF in sign-off (+10.6 ps in the flow); the sensor's capture flops are timed from 0 ps after the sensor's clock within these figures (their own slacks were not taken out of this run) | sign-off `slack` |
+| Throughput | 2.0 cycles a sample | 2.000; also 2.000 in and out over the second half of runs of 600, 216 and 3,240 with a 2,000-cycle sink stop | bench `workload`, `out_cycles_per_sample`; `rate_after_stop` |
+| Bench run time | under 40 s for all runs | **missed** inside sign-off: its bench check took 99.7 s (39.9 s of it simulation) in the twelfth whole run; the eleven runs took 23.5 s alone | `tb/run_bench.sh`, sign-off `bench` |
 | Input stall, sink ready since the engine last held no sample | ≤ 8 cycles | 0 in the workload, 2 in `review_pairs`; **missed** where short transforms held behind a large one reach the frame limit: 5,766 cycles for 3,240 and fifteen of 12, three times, then 3,240 | bench `workload`, `review_pairs`, `frame_limit` (fails) |
 | Latency, transform into an empty engine or of a one-size run from empty | ≤ 4N + 72 cycles | 4N + 54 (margin 18) | bench `workload`, `latency_margin_cycles` |
 | Latency, every other transform, output not back-pressured | ≤ 4N + 72 cycles (requirements), 4·Nmax + 72 (plan) | **missed**: up to 4·Nmax + 370 (298 over) where the frame limit stops no read, in the bench and the cycle model; up to 12,395 cycles over in the bench where it does (3,240 after bursts of 12). The sign-off runs hold 4·Nmax + 72 + 342 | bench `mixed_latency` and `frame_limit` (both fail), doc/tables/timing_cases.rst |
-| Latency after back-pressure, once the backlog has drained | the bound above | 12,053 cycles for the 3,000 that the sink's 20,000-cycle stop left behind, against 4·Nmax + 72 + 342 = 12,414; in the two thirty-transform sequences of `drain_latency`, every transform accepted after the drain within 4·Nmax + 72 + 342 by at least 361 cycles and within 4·Nmax + 72 by at least 19 (13,013 cycles for 3,240 against 13,032) | bench `backpressure`, `drain_latency` |
+| Latency after back-pressure, once the backlog has drained | the bound above | 12,236 cycles for the 3,000 that the sink's 20,000-cycle stop left behind, against 4·Nmax + 72 + 342 = 12,414; in the three sequences of `drain_latency`, every transform accepted after the drain within 4·Nmax + 72 + 342 by at least 288 cycles (13,081 cycles for the second 3,240 of the forty-transform sequence against 13,374) | bench `backpressure`, `drain_latency` |
 | SQNR, full-scale QPSK, every size | ≥ 50 dB | 54.4 dB at W = 14 (60.2 dB at W = 16) | `model/`, doc/tables/size_table.rst |
-| Utilization, routed | 56% within 1 point | 56.3% (52,477 µm² in a 93,144 µm² core) | `make check_final` |
-| Cells | ≤ 153,000 (1.5 × 102,000 planned) | 152,944 counted (153,151 synthesized, 41,590 registers) | sign-off `size` |
-| SLVT share | ≤ 35% of cells | 18.6% | `make check_final` |
-| Maximum slew | ≤ 0.32 ns | 0.292 ns at SS | sign-off `electrical` |
-| Static IR drop | ≤ 3%, ≤ 1.5% at the sensor | 1.16% on VDD and 1.16% on VSS; 0.28% and 0.29% at the sensor's pins | sign-off `ir`, `make ir` |
+| Utilization, routed | 56% within 1 point | 56.4% (52,558 µm² in a 93,144 µm² core) | `make check_final` |
+| Cells | ≤ 153,000 (1.5 × 102,000 planned) | 152,944 counted (153,219 synthesized, 41,575 registers) | sign-off `size` |
+| SLVT share | ≤ 35% of cells | 18.3% | `make check_final` |
+| Maximum slew | ≤ 0.32 ns | 0.286 ns at SS | sign-off `electrical` |
+| Static IR drop | ≤ 3%, ≤ 1.5% at the sensor | 1.24% on VDD and 1.16% on VSS; 0.268% and 0.280% at the sensor's pins | sign-off `ir`, `make ir` |
 | DRC, LVS | clean | DRC: 0 violations on the 198 of 988 windows drawn (markers of the 16 rules that stock blocks break too are not judged). LVS: clean | sign-off `drc`, `lvs` |
 | Signals on M1–M7 | M8/M9 power only | met | `make check_final` |
-| Scan | 16 chains, flushed | 16 chains of 1,918 to 2,696 flops, 41,574 flops, all flushed, sensor and SRAM enables low in shift | `make scan` |
+| Scan | 16 chains, flushed | 16 chains of 1,918 to 2,696 flops, 41,571 flops, all flushed, sensor and SRAM enables low in shift | `make scan` |
 | Mutants | 26 of 30 | 26 of 30 (control 18 of 20), survivors 1, 7, 10 and 13 as before | sign-off `mutants` |
-| Coverage | 90% lines and branches | 99.8% of lines (2,082 of 2,087) and 98.8% of branches (858 of 868) | sign-off `coverage` |
+| Coverage | 90% lines and branches | 99.8% of lines (2,064 of 2,069) and 98.8% of branches (852 of 862) | sign-off `coverage` |
 
 ## State
 
-Signed off: the tenth whole sign-off run, at commit 58d96ce on its layout,
-gave `SIGNOFF PASS dauntless: 28 passed` (runs/2026-12-24-tenth-signoff.rst). Every check
+Signed off: the twelfth whole sign-off run, at commit fa9bdc2 on its layout,
+gave `SIGNOFF PASS dauntless: 28 passed` (runs/2026-12-25-twelfth-signoff.rst). Every check
 that applies passed, among them size, bench, coverage, mutants, equivalence,
 the register compare, crossings, grid, gate-level simulation, DRC, LVS, power,
 static drop, electrical limits, slack, corners, clocks and routing. The
@@ -62,22 +63,24 @@ Open).
 
 Closed: the specification, interface and review (doc/), the bit-true and cycle
 models (model/), the full RTL at full size (rtl/), the self-checking
-testbench, whose ten sign-off runs pass bit-exactly against the model and
+testbench, whose eleven sign-off runs pass bit-exactly against the model and
 check the SRAM macros' use at their pins in every run (`tb/memory_monitor.sv`,
 held by the SRAM models), and the flow from synthesis to GDS: 16 scan chains
 stitched by place and flushed on the routed netlist, clock trees for `clk` and
 `pclk`, routing on M2 to M7 with no DRC marker, slew and timing repair on
 extracted wires with the test inputs free, fill, the GDS merge and the hand-off
 views, in an outline derived from the routed area. The read-out clamps at W
-bits and reports the clamp to `SAT_COUNT` and `STATUS.SAT`; after back-pressure
-the input limit stays at 2·Nmax until the engine holds no sample, a transform
-starts only while fewer than 2·Nmax − 400 samples are held, and the transforms
-after the backlog meet 4·Nmax + 72 + 342; hold on the sensor's outputs is
+bits and reports the clamp to `SAT_COUNT` and `STATUS.SAT`; the input takes no
+beat while the sink holds one back, so runs of one size keep 2.000 cycles a
+sample after a sink stop and the transforms after the backlog meet
+4·Nmax + 72 + 342; hold on the sensor's outputs is
 timed from 0 ps after its clock at every corner (0 ns in the fast view, and an
 early derate of 0 in both modes' constraints), so sign-off times hold on the
-sensor's capture flops without credit. The clamp, the input limit and the
-start limit each have a bench check that failed before the change (the start
-limit's is the run `drain_latency`).
+sensor's capture flops without credit. The clamp and the input stop each have
+bench checks that failed before the change (for the input stop, the run
+`rate_after_stop`, the forty-transform sequence of `drain_latency` and the
+beat monitor's check that no beat enters in the cycle after one in which the
+sink held a beat back).
 
 Open, and missed against the requirements:
 
@@ -86,7 +89,7 @@ Open, and missed against the requirements:
   cycles while the reads keep up with the input (stage delays that cannot all
   grow with N, and the minimum holds of the SRAM stages). The bench run
   `mixed_latency` checks the bound and fails; the cycle model's timing cases
-  miss it in 15 of 25 cases.
+  miss it in 17 of 28 cases.
 - Frame limit. Fifteen short transforms held behind a large one reach the limit
   of sixteen transforms in flight. The reads stop, a later large transform
   misses the latency bound by thousands of cycles (5,454 over
@@ -100,8 +103,8 @@ Open, and missed against the requirements:
   (46 records in stage 7) or a legal table with a shift in a radix-1 stage. Per-frame state of that size does not fit the cell
   limit (152,944 of 153,000 counted) without a redesign of that state (design
   review row 13).
-- Bench run time: 42.6 s for nine runs beside a layout run, 67 s for the ten
-  runs inside the tenth whole sign-off run, against 40 s.
+- Bench run time: 23.5 s for the eleven runs alone, 99.7 s inside the
+  twelfth whole sign-off run, against 40 s.
 
 Also open: the four mutants that survive the default draw (1, 7, 10 and 13)
 keep the reasons of runs/2026-12-22-mutant-survivors.rst, which rest on reading
@@ -113,10 +116,9 @@ in flip-flops but no SRAM table, so the twiddles must be loaded again after it
 (doc/interface.rst, "Test mode"); the DRC check draws 198 of the die's 988
 windows; the SRAM paths are timed with typical views only; the sensor's fast
 view also serves setup at the fast corner with 0 ns, so setup on its outputs
-is checked only at the slow and typical corners; the bench checks the input
-limit of 2·Nmax + 232 on every beat but neither the limit of 2·Nmax after
-back-pressure nor the start limit, only their effect on latency; power and
-drop are estimates.
+is checked only at the slow and typical corners; the placement's setup repair
+can take a port's buffer into a rebuilt cone of logic, and the routed repair
+puts such buffers back (two at fa9bdc2); power and drop are estimates.
 No earlier ECO script or metal-fix patch exists; `flow/eco.tcl` is a stage of
 every layout.
 
@@ -135,7 +137,7 @@ Python module for the GDS merge, Verilator and Python 3.11 with NumPy.
 | `make scan` | The scan shift simulation of the routed netlist |
 | `make signoff` | The routed checks above, the four-state check, the whole sign-off run with its record, and the drop at the sensor's pins |
 | `make picture` | runs/placed.png and runs/routed.png |
-| `tb/run_bench.sh` | The ten testbench runs in Verilator, with the SRAM use checks in the SRAM models; `tb/run_bench.sh frame_limit mixed_latency` runs the two runs that the design fails |
+| `tb/run_bench.sh` | The eleven testbench runs in Verilator, with the SRAM use checks in the SRAM models; `tb/run_bench.sh frame_limit mixed_latency` runs the two runs that the design fails |
 | `make model_tests` | The model's own tests, with the plain runner in model/testing.py |
 | `make views` | The hand-off abstract (LEF) and the slow and fast timing models in build/views/ |
 
