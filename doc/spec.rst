@@ -423,30 +423,36 @@ The register run commits to every table entry a legal plan whose N, radices,
 shifts and gain all differ from the entry's default where the rules allow it. It
 also commits entry 0 with its default plan and a gain of 65,535 and sends twelve
 samples of (32767, 0), whose read-out must clamp at W bits, count in
-``SAT_COUNT`` and set ``STATUS.SAT``. In every run, a transform whose first beat
-is accepted after the samples held when the sink resumed have all left is held
-to the mixed-size latency bound, also in a run of one size, and no beat may be
-accepted in the cycle after one in which the sink held a beat back. The
-back-pressure run stops the sink for 20,000 cycles, 1,086 cycles after the first
-beat of 2,700, 900, 384, 3,000, 1,536, 2,592, 1,944, 432, 2,916 and 3,000
-points, and the last three must meet that bound. A sink stop also stops the
-input, so that run reaches the input limit from a source that offers a beat in
-every cycle into an empty engine, with 2,160 and then 3,240 points first, and
-the engine must hold exactly 2·N\ :sub:`max` + 232 samples when its first output
-beat is valid. The drain latency run sends two sequences of thirty transforms of
-mixed sizes and one of forty, with the sink stopped from cycle 451 to 20,450,
-from cycle 497 to 10,496 and from cycle 2,669 to 9,472 after the first beat, and
-checks that every transform accepted after the drain was held to that bound. The
-run ``rate_after_stop`` sends sixty transforms of 600, 150 of 216 and sixteen of
-3,240, each from an idle engine with the sink stopped for 2,000 cycles from
-cycle 2,895, 1,359 and 13,455 after the first beat. Over the second half of
-each, both ports must take at most 2.01 cycles a sample. The APB reset run
-checks that an access offered in the first cycle after ``presetn`` rises
-completes at the fourth ``pclk`` edge.
-The core reset run also sends one transform after each of two resets whose
-lengths differ by nine cycles, both starting and ending at the same phase of
-pclk against clk, and checks that its first input beat and its first and last
-output beats come in the same cycles after release.
+``SAT_COUNT`` and set ``STATUS.SAT``. It rewrites twiddle pair 8, then pair 0
+with (16084, 200). The first sample of a frame takes pair 0 from a copy in
+flip-flops that each twiddle unit keeps, because its table read would fall
+before the frame start is known. The 48-point transform sent with the new pair 0
+gives another output if that copy keeps the old pair or has any one of its 32
+bits wrong (reference model); with the specification's pair 0, (16384, 0), a
+fault in the copy that keeps its sine at 0 cannot show at the ports. In every
+run, a transform whose first beat is accepted after the samples held when the
+sink resumed have all left is held to the mixed-size latency bound, also in a
+run of one size, and no beat may be accepted in the cycle after one in which the
+sink held a beat back. The back-pressure run stops the sink for 20,000 cycles,
+1,086 cycles after the first beat of 2,700, 900, 384, 3,000, 1,536, 2,592,
+1,944, 432, 2,916 and 3,000 points, and the last three must meet that bound. A
+sink stop also stops the input, so that run reaches the input limit from a
+source that offers a beat in every cycle into an empty engine, with 2,160 and
+then 3,240 points first, and the engine must hold exactly 2·N\ :sub:`max` + 232
+samples when its first output beat is valid. The drain latency run sends two
+sequences of thirty transforms of mixed sizes and one of forty, with the sink
+stopped from cycle 451 to 20,450, from cycle 497 to 10,496 and from cycle 2,669
+to 9,472 after the first beat, and checks that every transform accepted after
+the drain was held to that bound. The run ``rate_after_stop`` sends sixty
+transforms of 600, 150 of 216 and sixteen of 3,240, each from an idle engine
+with the sink stopped for 2,000 cycles from cycle 2,895, 1,359 and 13,455 after
+the first beat. Over the second half of each, both ports must take at most 2.01
+cycles a sample. The APB reset run checks that an access offered in the first
+cycle after ``presetn`` rises completes at the fourth ``pclk`` edge. The core
+reset run also sends one transform after each of two resets whose lengths differ
+by nine cycles, both starting and ending at the same phase of pclk against clk,
+and checks that its first input beat and its first and last output beats come in
+the same cycles after release.
 
 Two runs hold the design to bounds that it misses, so they are not sign-off
 runs, and you start them by name (``tb/run_bench.sh frame_limit

@@ -105,7 +105,9 @@ module dauntless_tb;
   localparam int SETUP_EARLY_SATURATION_COUNT = 23;
   localparam int SETUP_CLAMP_CASE = 24;
   localparam int SETUP_REJECTED_COUNT = 25;
-  localparam int SETUP_REJECTED = 26;
+  localparam int SETUP_PAIR_ZERO_VALUE = 26;
+  localparam int SETUP_PAIR_ZERO_CASE = 27;
+  localparam int SETUP_REJECTED = 28;
 
   // Ports
   logic clk = 1'b0;
@@ -2056,6 +2058,20 @@ module dauntless_tb;
     write_twiddle_word(pair, twiddle_words[pair], twiddle_words[pair + 1]);
     set_enable(1'b1);
     void'(send(qpsk_case(case_index(int'(setup_words[SETUP_TWIDDLE_CASE])))));
+    wait_idle();
+
+    // Rewrite pair 0, which sample 0 of a frame takes from the copy in each twiddle unit
+    // The case's output moves if that copy keeps the old pair 0 or has any one bit wrong.
+    $display("[%0t] twiddle pair 0 rewritten", $realtime);
+    disable_and_wait_load();
+    write_twiddle_word(0, setup_words[SETUP_PAIR_ZERO_VALUE], twiddle_words[1]);
+    set_enable(1'b1);
+    void'(send(int'(setup_words[SETUP_PAIR_ZERO_CASE])));
+    wait_idle();
+    disable_and_wait_load();
+    write_twiddle_word(0, twiddle_words[0], twiddle_words[1]);
+    set_enable(1'b1);
+    void'(send(qpsk_case(case_index(int'(setup_words[SETUP_PAIR_ZERO_CASE])))));
     wait_idle();
 
     // ENABLE cleared while a transform enters

@@ -68,6 +68,8 @@ SETUP_FIELDS = (
     "early_saturation_count",
     "clamp_case",
     "rejected_count",
+    "pair_zero_value",
+    "pair_zero_case",
 )
 
 
@@ -202,6 +204,63 @@ def find_twiddle_test(frames):
             if damaged["out"] != expected["out"] and zero_even["out"] != reference:
                 return size_index, pair, tuple(changed), tuple(cleared)
     raise RuntimeError("no size uses both pairs of a twiddle word")
+
+
+def with_kept_pair_zero(pairs, kept, action):
+    # Swap the twiddle table for one call, and give sample 0 of every stage the pair kept in
+    # place of the table's pair 0, as the copy of pair 0 in each twiddle unit would if it differed
+    stage_twiddles = model.stage_twiddles
+
+    def first_sample_kept(radices, stage):
+        cosine, sine = stage_twiddles(radices, stage)
+        cosine = cosine.copy()
+        sine = sine.copy()
+        cosine[0], sine[0] = kept
+        return cosine, sine
+
+    first_sample_kept.cache_clear = stage_twiddles.cache_clear
+    model.stage_twiddles = first_sample_kept
+    try:
+        return with_twiddles(pairs, action)
+    finally:
+        model.stage_twiddles = stage_twiddles
+
+
+def signed_word(value):
+    value &= 0xFFFF
+    return value - 0x10000 if value & 0x8000 else value
+
+
+def find_pair_zero_test(frames):
+    """The first size whose frame shows a new pair 0 in the copy that each twiddle unit keeps.
+
+    Sample 0 of a frame takes pair 0 from that copy, the other samples of phase 0
+    from the table. With the default pair 0 (16384, 0) no fault in the sine half
+    of the copy that keeps 0 can show, so the test writes pair 0 with the twiddle
+    offset and needs an output that moves when the copy keeps the old pair 0, or
+    the new one with any one of its 32 bits inverted.
+    """
+    pairs = model.twiddle_pairs()
+    changed = list(pairs)
+    changed[0] = (pairs[0][0] + TWIDDLE_OFFSET[0], pairs[0][1] + TWIDDLE_OFFSET[1])
+    changed = tuple(changed)
+    cosine, sine = changed[0]
+    kept_faults = [pairs[0]]
+    kept_faults += [(signed_word(cosine ^ (1 << bit)), sine) for bit in range(16)]
+    kept_faults += [(cosine, signed_word(sine ^ (1 << bit))) for bit in range(16)]
+
+    def seen(result):
+        return result["out"], result["exponent"], result["saturated"]
+
+    for size_index, samples in enumerate(frames):
+        reference = transform(samples, size_index)
+        expected = with_twiddles(changed, lambda: transform(samples, size_index))
+        if expected["saturated"] or seen(expected) == seen(reference):
+            continue
+        if all(seen(with_kept_pair_zero(changed, kept, lambda: transform(samples, size_index))) != seen(expected)
+               for kept in kept_faults):
+            return size_index, changed
+    raise RuntimeError("no size shows every bit of the kept pair 0")
 
 
 class RecordingClamp(model.Clamp):
@@ -451,6 +510,14 @@ def main():
         cleared_pairs,
         lambda: cases.add(qpsk[twiddle_index], twiddle_index, f"twiddle pair {pair} zero"))
     print(f"  twiddle rewrite: pair {pair}, size index {twiddle_index}")
+
+    # Pair 0 rewritten, which sample 0 of every stage takes from the copy in its twiddle unit
+    pair_zero_index, pair_zero_pairs = find_pair_zero_test(qpsk)
+    setup["pair_zero_value"] = beat(pair_zero_pairs[0])
+    setup["pair_zero_case"], _ = with_twiddles(
+        pair_zero_pairs,
+        lambda: cases.add(qpsk[pair_zero_index], pair_zero_index, "twiddle pair 0 changed"))
+    print(f"  twiddle pair 0 rewrite: size index {pair_zero_index}")
 
     # Other shifts, K and gain on the default radices
     shift_entry, shift_table = shift_plan(table[SHIFT_PLAN_INDEX], qpsk[SHIFT_PLAN_INDEX], SHIFT_PLAN_INDEX)
