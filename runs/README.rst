@@ -8,9 +8,9 @@ estimated wires and ideal clocks through placement, propagated clocks from the
 clock tree on, and extracted wires read at each corner after detailed routing.
 Area is what the stage reports, standard cells, taps and macros, without fill.
 
-==========  =======  ========================  =========  =========  ======  ========  =====  ==========  ===============================
+==========  =======  ========================  =========  =========  ======  ========  =====  ==========  ==================================
 Date        Commit   Stage reached             WNS (ps)   TNS (ps)   Hold    Overflow  DRC    Area (µm²)  Record
-==========  =======  ========================  =========  =========  ======  ========  =====  ==========  ===============================
+==========  =======  ========================  =========  =========  ======  ========  =====  ==========  ==================================
 2026-12-21  4a6f560  synthesis                 −474 (1)   −1.18e6    \-      \-        \-     50,738 (2)  2026-12-21-first-synthesis.rst
 2026-12-21  0f6ece5  global placement, repair  −76.1      −498       \-      \-        \-     52,997      2026-12-21-first-placement.rst
 2026-12-21  0f6ece5  placement, second repair  +32.4      0          \-      \-        \-     52,899      2026-12-21-first-placement.rst
@@ -35,7 +35,8 @@ Date        Commit   Stage reached             WNS (ps)   TNS (ps)   Hold    Ove
 2026-12-25  33de9ee  global route, repair      +20.7      0          +9.3    0 (3)     \-     52,246      2026-12-25-eleventh-signoff.rst
 2026-12-25  33de9ee  detailed route, repair    +18.5      0          +10.6   0         0      52,558      2026-12-25-eleventh-signoff.rst
 2026-12-25  fa9bdc2  detailed route, repair    +18.5      0          +10.6   0         0      52,558      2026-12-25-twelfth-signoff.rst
-==========  =======  ========================  =========  =========  ======  ========  =====  ==========  ===============================
+2026-12-27  6d03808  detailed route, repair    +18.5      0          +10.6   0         0      52,558      2026-12-27-thirteenth-signoff.rst
+==========  =======  ========================  =========  =========  ======  ========  =====  ==========  ==================================
 
 (1) By synthesis's own path report with ideal clocks and fan-out wires. (2)
 Synthesized cell area, macros included. (3) Two or three (39 at 90a4480)
@@ -64,7 +65,9 @@ the sensor's outputs timed from 0 ps at every corner) and
 after back-pressure) and 2026-12-25-eleventh-signoff.rst (the new layout of
 33de9ee, whose input stops while the sink holds a beat back; one electrical
 item failed) and 2026-12-25-twelfth-signoff.rst (that layout with two port
-buffers added by the routed repair of fa9bdc2). Records of runs that judge no layout:
+buffers added by the routed repair of fa9bdc2) and
+2026-12-27-thirteenth-signoff.rst (the same layout, rebuilt at 6d03808, with
+the bench check that rewrites twiddle pair 0). Records of runs that judge no layout:
 2026-12-22-mutant-survivors.rst (the third attempt at the five mutants that
 sign-off's check leaves alive), 2026-12-22-review-draws.rst (mutants and DRC
 windows drawn with other seeds) and 2026-12-22-memory-monitor.rst (the SRAM

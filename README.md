@@ -21,17 +21,19 @@ since commit e5846a1, and since commit 7f1d116 the constraints time hold on the
 sensor's outputs from 0 ps at every corner. Layout figures come from the layout
 of commit fa9bdc2 (outline 379.3 x 252.72 µm), built by `make gds`, whose
 routed repair adds two port buffers to the layout of 33de9ee. The sign-off
-figures come from the twelfth whole sign-off run, at commit fa9bdc2 on that
-layout, which gave `SIGNOFF PASS dauntless: 28 passed` (runs/2026-12-25-twelfth-signoff.rst, figures
-in runs/signoff.csv). Later commits change only documents, run records and the
-layout pictures. `MANTISSA_W` is 14.
+figures come from the thirteenth whole sign-off run, at commit 6d03808, whose
+`make gds` rebuilt the layout from the RTL, constraints and flow of fa9bdc2
+(only the bench, its vectors and documents changed), with every layout figure
+as in the twelfth run; it gave `SIGNOFF PASS dauntless: 28 passed`
+(runs/2026-12-27-thirteenth-signoff.rst, figures in runs/signoff.csv). Later
+commits change only documents and run records. `MANTISSA_W` is 14.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
 | Clock, setup at SS 0.63 V 100 C, 5% derate | 888.9 ps, slack ≥ 0 | +25.7 ps in sign-off (+18.5 ps in the flow), TNS 0; both modes pass at every corner | `make gds`, sign-off `slack`, `corners` |
 | Hold at SS, TT and FF | slack ≥ 0 | +10.3 ps at FF in sign-off (+10.6 ps in the flow); the sensor's capture flops are timed from 0 ps after the sensor's clock within these figures (their own slacks were not taken out of this run) | sign-off `slack` |
 | Throughput | 2.0 cycles a sample | 2.000; also 2.000 in and out over the second half of runs of 600, 216 and 3,240 with a 2,000-cycle sink stop | bench `workload`, `out_cycles_per_sample`; `rate_after_stop` |
-| Bench run time | under 40 s for all runs | **missed** inside sign-off: its bench check took 99.7 s (39.9 s of it simulation) in the twelfth whole run; the eleven runs took 23.5 s alone | `tb/run_bench.sh`, sign-off `bench` |
+| Bench run time | under 40 s for all runs | **missed** inside sign-off: its bench check took 116.2 s (32.6 s of it simulation) in the thirteenth whole run, with a CI run beside it; the eleven runs took 30.5 s alone on this machine | `tb/run_bench.sh`, sign-off `bench` |
 | Input stall, sink ready since the engine last held no sample | ≤ 8 cycles | 0 in the workload, 2 in `review_pairs`; **missed** where short transforms held behind a large one reach the frame limit: 5,766 cycles for 3,240 and fifteen of 12, three times, then 3,240 | bench `workload`, `review_pairs`, `frame_limit` (fails) |
 | Latency, transform into an empty engine or of a one-size run from empty | ≤ 4N + 72 cycles | 4N + 54 (margin 18) | bench `workload`, `latency_margin_cycles` |
 | Latency, every other transform, output not back-pressured | ≤ 4N + 72 cycles (requirements), 4·Nmax + 72 (plan) | **missed**: up to 4·Nmax + 370 (298 over) where the frame limit stops no read, in the bench and the cycle model; up to 12,395 cycles over in the bench where it does (3,240 after bursts of 12). The sign-off runs hold 4·Nmax + 72 + 342 | bench `mixed_latency` and `frame_limit` (both fail), doc/tables/timing_cases.rst |
@@ -50,8 +52,9 @@ layout pictures. `MANTISSA_W` is 14.
 
 ## State
 
-Signed off: the twelfth whole sign-off run, at commit fa9bdc2 on its layout,
-gave `SIGNOFF PASS dauntless: 28 passed` (runs/2026-12-25-twelfth-signoff.rst). Every check
+Signed off: the thirteenth whole sign-off run, at commit 6d03808 on the layout
+of fa9bdc2, gave `SIGNOFF PASS dauntless: 28 passed`
+(runs/2026-12-27-thirteenth-signoff.rst). Every check
 that applies passed, among them size, bench, coverage, mutants, equivalence,
 the register compare, crossings, grid, gate-level simulation, DRC, LVS, power,
 static drop, electrical limits, slack, corners, clocks and routing. The
@@ -103,8 +106,8 @@ Open, and missed against the requirements:
   (46 records in stage 7) or a legal table with a shift in a radix-1 stage. Per-frame state of that size does not fit the cell
   limit (152,944 of 153,000 counted) without a redesign of that state (design
   review row 13).
-- Bench run time: 23.5 s for the eleven runs alone, 99.7 s inside the
-  twelfth whole sign-off run, against 40 s.
+- Bench run time: 30.5 s for the eleven runs alone, 116.2 s inside the
+  thirteenth whole sign-off run, against 40 s.
 
 Also open: the four mutants that survive the default draw (1, 7, 10 and 13)
 keep the reasons of runs/2026-12-22-mutant-survivors.rst, which rest on reading
